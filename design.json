@@ -1,0 +1,42 @@
+{
+  "top": "celadon_fmt",
+  "files": [
+    "rtl/fmt_pkg.sv",
+    "rtl/fmt_clock_mux.sv",
+    "rtl/fmt_clock_gate.sv",
+    "rtl/fmt_reset_tree.sv",
+    "rtl/fmt_sram_128x64.sv",
+    "rtl/fmt_sram_256x128.sv",
+    "rtl/fmt_input_reg.sv",
+    "rtl/fmt_front_end.sv",
+    "rtl/fmt_lane_array.sv",
+    "rtl/fmt_lane_quarter.sv",
+    "rtl/fmt_lane.sv",
+    "rtl/fmt_tile_writer.sv",
+    "rtl/fmt_tile_buffer.sv",
+    "rtl/fmt_plane_merger.sv",
+    "rtl/fmt_output_reg.sv",
+    "rtl/celadon_fmt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "celadon_fmt_tb",
+    "files": ["tb/celadon_fmt_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/celadon_fmt_model.py",
+  "macros": ["fakeram7_128x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/synth/config.mk", "sdc": ["flow/constraints/celadon_fmt.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row below is a
+fault that a failing case showed, with the fix that the specification now
+carries and the test or run that covers it. Rows 1 to 9 come from the first
+review of the plan, rows 10 to 12 from a second reading of the plan, and row
+13 from working the output pipeline cycle by cycle while writing the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A 1008-pixel frame has a 48-pixel last strip whose first beat can
+       leave only 314 cycles after its last block, against 14.
+     - serious
+     - Every strip is 960 pixels and a frame is one to eight strips wide, so
+       no narrow strip exists. The turnaround counts from the handshake of
+       the strip's last block.
+     - Bench turnaround check on every strip of every run in which the DMA
+       does not stall, and the locked goal on ``turnaround_max_cycles``.
+   * - 2
+     - Buffer macros on the writer's gate get no clock for the reads after a
+       burst, the first block after idle is dropped, and gated flops never
+       see the synchronous reset.
+     - serious
+     - Each buffer half has its own gate, open while it is written or read.
+       The merger's gate stays open until the strip's last beat has left.
+       The input register and ``s_axis_tready`` flop are on the ungated
+       clock, and the reset is ORed into every gate enable.
+     - Bench run ``test=bursts`` (last block before a gap, first block after
+       one) and ``test=reset``; the four-state reset simulation.
+   * - 3
+     - Below 32 lanes one cycle can write two words into one bank.
+     - serious
+     - The writer commits a block's four words in the cycle that carries the
+       block, in four banks. ``LANES`` stays at 32, and a smaller value
+       needs the pipeline recounted and shortened first.
+     - Assertion in ``fmt_tile_buffer`` on every run; turnaround goal.
+   * - 4
+     - Holding ``scan_en`` at 1 in shift holds every ICG's test enable at 1,
+       and OpenSTA then times no shift path behind a gate.
+     - serious
+     - ``shift`` holds the clock mux's select pins at ``scan_clk`` and leaves
+       ``scan_en`` free. ``func`` holds ``scan_en`` at 0.
+     - Sign-off setup and hold in ``shift`` at the slow and fast corners;
+       the scan shift simulation.
+   * - 5
+     - With a reset tree of depth D, ``s_axis_tready`` stays high for D
+       cycles after ``rst_n`` is sampled low, so blocks enter a front end in
+       reset.
+     - serious
+     - The first reset register and a hold flop mask ``s_axis_tready`` and
+       ``m_axis_tvalid`` from the cycle after the first low sample until
+       every unit has left reset. The interface gives the exact cycles.
+     - Bench run ``test=reset``: reset of one cycle at random points in
+       mid-traffic, handshakes offered around assertion and release, and a
+       transfer in the first cycle that can accept one.
+   * - 6
+     - Root gate pins see the clock about 250 ps before the flops, so skew
+       over every clock pin would be about 250 ps against 80.
+     - serious
+     - Skew is the spread of arrival over flop and SRAM clock pins only.
+     - Project skew script on the final layout at every corner.
+   * - 7
+     - The steering stage was budgeted at 625 ps, leaving out setup, clock
+       derate and skew.
+     - serious
+     - The stage is budgeted at about 510 ps of logic and wire at SS, and the
+       shape tables are clocked no later than the lane flops.
+     - Placed timing at SS, with the worst stage-3 path reported in the run
+       records.
+   * - 8
+     - The locked ceiling of 100,000 cells lets 150,000 synthesized cells
+       pass.
+     - minor
+     - None. The ceiling is twice the planned size, and the planned 50,000
+       is reported at every synthesis.
+     - Run table, cell count of each synthesis.
+   * - 9
+     - With VDD bumps from x = 45 um, the north-east bank pair drops 3.6 to
+       4.1%.
+     - minor
+     - Both bump lattices are anchored at the die's south-west corner and the
+       grid over the macro row is sized for the last VSS column.
+     - Sign-off IR check with ``power.sources`` at the bump sites.
+   * - 10
+     - The DMA stalls on strip N while strip N+1 fills the other half. The
+       blocks of strip N+2 already in stages 2 to 7 overwrite unread data,
+       since no stage after the input stalls.
+     - serious
+     - The front end counts free halves and holds block 0 of a strip in the
+       input register until a half has been completely read. Stages 2 to 7
+       need no stall.
+     - Bench run ``test=stall`` (a DMA stall long enough to fill both
+       halves).
+   * - 11
+     - Set geometry after 200 blocks of a strip leaves the front end and the
+       tile writer disagreeing on the block position, and every later strip
+       is misaligned.
+     - serious
+     - Set geometry discards the partial strip. The next block is block 0 of
+       a new strip in the same half, and the writer takes every position
+       from the block number that travels with the block.
+     - Bench run ``test=config`` (set geometry mid-strip and between strips).
+   * - 12
+     - A mode 2 block that selects a two-subset shape needs 129 bits, and a
+       mode 1 block can select a shape with code 2.
+     - serious
+     - Codes are clamped to the mode's subsets, anchors follow the clamped
+       subsets, and index bits past bit 127 read as zero, so every shape has
+       one decoding.
+     - Reference model self-test; bench runs with mismatched shapes.
+   * - 13
+     - With a two-entry output skid buffer and tready into flops only, a
+       read's credit returns five cycles after issue, so the output sends at
+       most four beats in five cycles (80%) against the 89% that a strip
+       needs, and the input waits on the output at full rate.
+     - serious
+     - The merger holds five credits and the output queue has three entries,
+       with the stage-9 and stage-10 registers holding their beat while the
+       queue is full.
+     - Bench run ``test=workload`` (rate and turnaround goals).

@@ -1,0 +1,198 @@
+Verification
+============
+
+The formatter is verified at its ports against a reference model. The model
+(``model/celadon_fmt_model.py``) is written from the specification and the
+interface description and works on transactions: it takes the list of input
+beats and returns the list of output beats that the block must send. The
+testbench (``tb/celadon_fmt_tb.sv``) drives those input beats into
+``celadon_fmt``, applies the timing, back-pressure and resets of each run, and
+compares every output beat with the model's in order. Cycle timing is the
+bench's job, not the model's.
+
+Reference model
+---------------
+
+The model decodes blocks (mode, endpoints, shape and subset clamp, anchors,
+index positions with bits past 127 read as zero, weights and rounding),
+applies configuration commands in stream order (load into the shadow table,
+swap, set geometry with a partial strip discarded, frame start from ``S x T``),
+places each complete strip in the four banks by the bank and address map,
+reads it back beat by beat and packs v210 with the markers. It uses the
+Python standard library only.
+
+Check the model itself with::
+
+    python3 model/celadon_fmt_model.py --self-test
+
+The self-test holds values worked out by hand from the specification: one
+block of each mode, an anchor case, a code-3 case, a mode 1 block whose shape
+has one subset (its last index reads bit 127 and a zero past it), one v210
+group, the markers of a strip, the bank map (240 words in each bank, four
+banks for every block and every beat), stream order of load and swap, and
+frame starts around a geometry command in mid-strip. It ends with
+``SELF-TEST PASS`` or ``SELF-TEST FAIL`` and exits non-zero on a failure.
+
+Vectors
+-------
+
+Write the vectors with ``make vectors``, which runs::
+
+    python3 model/celadon_fmt_model.py --self-test --write tests/cases
+
+The vectors are written only when the self-test passes. The generator is seeded, so the files only change when the model or a case
+changes. Commit them with the model. Each case folder holds three files, and
+each file starts with a comment line that names the command above.
+
+==============  ==============================================================
+File            Contents
+==============  ==============================================================
+``input.hex``   one input beat a line, ``{3'b0, tuser, tdata[127:0]}``
+``output.hex``  one expected output beat a line,
+                ``{1'b0, tlast, tuser[1:0], tdata[511:0]}``
+``params.hex``  input beat count, strip count, and the input beat index of
+                the last block of each strip (eight entries, zero when unused)
+==============  ==============================================================
+
+=========  ===========  ======  =============  ==================================================
+Case       Input beats  Strips  Frame starts   Contents
+=========  ===========  ======  =============  ==================================================
+mixed      1209         3       every strip    all 128 shapes loaded and swapped in, then three
+                                               strips of random blocks of all three modes,
+                                               with random shapes that include mismatched ones
+config     1976         5       strips 0, 2,   geometry ``S = 1, T = 2``, loads into the shadow
+                                and 4          in mid-strip, a load to an address of the active
+                                               table, a swap between blocks, swap then load, load
+                                               then swap then a block that reads the new shape,
+                                               commands with no effect (opcodes 0 and 15),
+                                               reserved bits set, geometry ``S = 3, T = 1`` as
+                                               strip 1 is sent, and geometry after 150 blocks
+                                               of a partial strip
+=========  ===========  ======  =============  ==================================================
+
+Both cases start from the state after reset, so the bench can play either one
+after any reset. Together the vectors take about 440 KB.
+
+Testbench
+---------
+
+Build and run one case of the bench with Verilator from the project root::
+
+    verilator --binary --timing -Wno-fatal --top-module celadon_fmt_tb \
+        rtl/fmt_pkg.sv rtl/*.sv sim/*.sv tb/celadon_fmt_tb.sv
+    obj_dir/Vceladon_fmt_tb +test=workload +period_ns=0.943
+
+The clock wrappers instantiate three kit cells (``INVx1_ASAP7_75t_L``,
+``AO22x2_ASAP7_75t_L`` and ``ICGx2_ASAP7_75t_L``). The sign-off supplies their
+models, and a run by hand needs models of them on the command line. ``+test`` selects the run and ``+seed`` its random choices.
+``+period_ns`` sets the clock period (943 ps when absent). ``scan_clk`` is held
+low, ``scan_en`` and ``scan_in`` at zero. The bench instantiates the design
+once as ``dut``, overrides no parameter and only reads the vector files.
+
+The bench drives and samples the ports on the falling edge of ``clk``, so a
+transfer is known before the rising edge that completes it. Every run ends
+with ``BENCH PASS`` or ``BENCH FAIL``, and a failure also raises ``$error``.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Check
+     - Section
+   * - Every output beat equals the model's next beat (data,
+       ``m_axis_tuser``, ``m_axis_tlast``).
+     - Output, v210 packing, Markers
+   * - All expected beats arrive, and no beat is offered after the last one.
+     - Output stream
+   * - No beat of a strip is offered before the strip's last block has been
+       accepted.
+     - Reset, Output stream
+   * - ``m_axis_tvalid`` and the beat hold until the transfer.
+     - Output stream
+   * - ``s_axis_tready`` does not change when ``s_axis_tvalid``, ``rst_n`` or
+       ``m_axis_tready`` change within a cycle, and the output beat does not
+       follow ``m_axis_tready`` or ``rst_n``.
+     - Input stream, Output queue
+   * - ``s_axis_tready`` is high in every cycle outside reset while the DMA
+       has not stalled.
+     - Input stream
+   * - The turnaround (first beat transfer less the last block transfer) is
+       at most 14 cycles, and the beats of a strip leave one per cycle, while
+       the DMA has not stalled.
+     - Turnaround
+   * - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle after
+       ``E0`` until the cycle after ``E1 + 3``, and ``s_axis_tready`` is high
+       in that cycle.
+     - Reset
+
+The bench offers random data and ``s_axis_tuser`` while ``s_axis_tvalid`` is
+low, and drives ``s_axis_tlast`` at random, because the block must ignore
+them. A run that makes no transfer for 3000 cycles, or runs past 40,000
+cycles, fails.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 12 12
+
+   * - Run
+     - Drives
+     - Checks beyond the common ones
+     - Section
+     - Review finding
+   * - ``+test=workload``
+     - Case mixed at full rate, the DMA always ready. This run gives the
+       activity for power.
+     - At least ``LANES``/32 blocks a cycle from the first block to the last.
+       Prints ``FIGURE lanes``, ``FIGURE blocks_per_kcycle``,
+       ``FIGURE turnaround_max_cycles``, and ``FIGURE load_start_ns`` and
+       ``FIGURE load_end_ns`` for the sustained window.
+     - Throughput, Turnaround
+     - 1, 13
+   * - ``+test=config``
+     - Case config at full rate, the DMA always ready.
+     - Table contents across loads and swaps, markers across geometry
+       commands.
+     - Configuration commands, Where requests meet
+     - 11, 12
+   * - ``+test=bursts``
+     - Case mixed with idle gaps of 300 cycles after the swap, 500 after
+       strip 0, 40 inside strip 1 and 1600 after strip 1.
+     - No beat in the idle window from 400 to 1400 cycles after strip 1's
+       last block, which opens with both strips sent. Prints
+       ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, the window for
+       idle power.
+     - Clock gating
+     - 2
+   * - ``+test=stall``
+     - Case mixed. The DMA stops for 1200 cycles after 20 beats of strip 0,
+       so strip 1 fills the other half.
+     - ``s_axis_tready`` falls, at most two blocks of strip 2 are accepted
+       during the stall, and every beat arrives afterwards.
+     - Holding back a strip
+     - 10
+   * - ``+test=backpressure +seed=1`` and ``+seed=2``
+     - Case mixed (odd seed) or config (even seed), with random
+       ``s_axis_tvalid`` and ``m_axis_tready`` in phases of 16 to 128
+       cycles, including DMA stalls.
+     - Beats neither lost nor repeated with both sides stalling.
+     - Where requests meet
+     - 10, 13
+   * - ``+test=reset +seed=1``, ``+seed=2`` and ``+seed=3``
+     - Five segments, each a case played from reset with the shapes loaded
+       again: a one-cycle reset at a random cycle in mixed traffic, a reset
+       of one to four cycles late in the config case (after a geometry
+       command), mixed played to the end with a one-cycle reset in the idle
+       time after it, a reset that lands on the first acceptance after the
+       previous one, and a last case played to the end. Transfers are offered
+       on both streams around every assertion and release.
+     - The reset window at the ports, first acceptance at ``E1 + 4``, no
+       beat of a lost strip, ``S``, ``T`` and the frame count back at their
+       reset values, and correct strips after every reset.
+     - Reset
+     - 2, 5
