@@ -9,6 +9,10 @@
     "rtl/fmt_sram_256x128.sv",
     "rtl/fmt_input_reg.sv",
     "rtl/fmt_front_end.sv",
+    "rtl/fmt_unpack.sv",
+    "rtl/fmt_prefix_level.sv",
+    "rtl/fmt_prefix_or.sv",
+    "rtl/fmt_partition.sv",
     "rtl/fmt_lane_array.sv",
     "rtl/fmt_lane_quarter.sv",
     "rtl/fmt_lane.sv",
@@ -20,23 +24,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "celadon_fmt_tb",
-    "files": ["tb/celadon_fmt_tb.sv"],
+    "files": [
+      "tb/celadon_fmt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=bursts",
+      "+test=stall",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/celadon_fmt_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/config.mk", "sdc": ["flow/constraints/celadon_fmt.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth/config.mk",
+    "sdc": [
+      "flow/constraints/celadon_fmt.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

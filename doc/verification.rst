@@ -3,7 +3,7 @@ Verification
 
 The formatter is verified at its ports against a reference model. The model
 (``model/celadon_fmt_model.py``) is written from the specification and the
-interface description and works on transactions: it takes the list of input
+interface description and works on transactions. It takes the list of input
 beats and returns the list of output beats that the block must send. The
 testbench (``tb/celadon_fmt_tb.sv``) drives those input beats into
 ``celadon_fmt``, applies the timing, back-pressure and resets of each run, and
@@ -40,8 +40,9 @@ Write the vectors with ``make vectors``, which runs::
 
     python3 model/celadon_fmt_model.py --self-test --write tests/cases
 
-The vectors are written only when the self-test passes. The generator is seeded, so the files only change when the model or a case
-changes. Commit them with the model. Each case folder holds three files, and
+The vectors are written only when the self-test passes. The generator is
+seeded, so the files change only when the model or a case changes. Commit
+them with the model. Each case folder holds three files, and
 each file starts with a comment line that names the command above.
 
 ==============  ==============================================================
@@ -76,7 +77,7 @@ after any reset. Together the vectors take about 440 KB.
 Testbench
 ---------
 
-Build and run one case of the bench with Verilator from the project root::
+Build the bench and start one run with Verilator from the project root::
 
     verilator --binary --timing -Wno-fatal --top-module celadon_fmt_tb \
         rtl/fmt_pkg.sv rtl/*.sv sim/*.sv tb/celadon_fmt_tb.sv
@@ -84,9 +85,11 @@ Build and run one case of the bench with Verilator from the project root::
 
 The clock wrappers instantiate three kit cells (``INVx1_ASAP7_75t_L``,
 ``AO22x2_ASAP7_75t_L`` and ``ICGx2_ASAP7_75t_L``). The sign-off supplies their
-models, and a run by hand needs models of them on the command line. ``+test`` selects the run and ``+seed`` its random choices.
-``+period_ns`` sets the clock period (943 ps when absent). ``scan_clk`` is held
-low, ``scan_en`` and ``scan_in`` at zero. The bench instantiates the design
+models, and a run by hand needs models of them on the command line.
+
+``+test`` selects the run and ``+seed`` its random choices. ``+period_ns``
+sets the clock period (943 ps when absent). ``scan_clk`` is held low, and
+``scan_en`` and ``scan_in`` at zero. The bench instantiates the design
 once as ``dut``, overrides no parameter and only reads the vector files.
 
 The bench drives and samples the ports on the falling edge of ``clk``, so a
@@ -176,7 +179,7 @@ Runs
        during the stall, and every beat arrives afterwards.
      - Holding back a strip
      - 10
-   * - ``+test=backpressure +seed=1`` and ``+seed=2``
+   * - ``+test=backpressure`` with ``+seed=1`` to ``+seed=4``
      - Case mixed (odd seed) or config (even seed), with random
        ``s_axis_tvalid`` and ``m_axis_tready`` in phases of 16 to 128
        cycles, including DMA stalls.

@@ -118,7 +118,7 @@ module fmt_front_end
     end
   end
 
-  // Stage 2 register
+  // Register stage 2
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
@@ -142,7 +142,7 @@ module fmt_front_end
     .shape      (unpacked_shape)
   );
 
-  // Blocks read the active table and loads write the shadow, so the two never meet on one macro
+  // Read the active table for blocks and write the shadow for loads
   assign shape_read = stage_valid && !stage_command && unpacked_mode != 2'd0;
   assign shape_load = stage_valid && stage_command && stage_data[3:0] == OP_LOAD_SHAPE;
   assign table_swap = stage_valid && stage_command && stage_data[3:0] == OP_SWAP_TABLES;
@@ -157,6 +157,7 @@ module fmt_front_end
     end
   end
 
+  // Place table A and table B
   fmt_sram_128x64 u_shape_a (
     .clk        (clk),
     .enable     (table_b_active ? shape_load : shape_read),
@@ -175,10 +176,10 @@ module fmt_front_end
     .read_data  (read_b)
   );
 
-  // The live select is the one the block read with, because a swap changes it only at the end of its own stage 2
+  // Select the word with the live flag. A swap changes it only at the end of its own stage 2, after the block ahead has read.
   assign shape_word = table_b_active ? read_b : read_a;
 
-  // Stage 3 register
+  // Register stage 3
   always_ff @(posedge clk) begin
     if (reset) begin
       block_valid <= 1'b0;
@@ -195,6 +196,7 @@ module fmt_front_end
     block_frame_start <= stage_frame_start;
   end
 
+  // Request the clock while a beat moves, a block is in flight or a half comes free
   assign clock_request = beat_pop || stage_valid || block_valid || half_released;
 
 endmodule

@@ -31,12 +31,12 @@ module fmt_input_reg (
   assign s_axis_tready = ready && !port_quiet;
   assign accept = s_axis_tvalid && s_axis_tready;
 
-  // The head entry can take a beat when it is empty or leaving
+  // Free the head when it is empty or leaving
   assign head_free = beat_pop || !beat_valid;
   assign head_valid_next = head_free ? (skid_valid || accept) : beat_valid;
   assign skid_valid_next = head_free ? (skid_valid && accept) : (skid_valid || accept);
 
-  // Occupancy and ready
+  // Track occupancy and ready
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
@@ -49,7 +49,7 @@ module fmt_input_reg (
     end
   end
 
-  // Head entry
+  // Load the head entry
   always_ff @(posedge clk) begin
     if (head_free && (skid_valid || accept)) begin
       beat_data <= skid_valid ? skid_data : s_axis_tdata;
@@ -57,7 +57,7 @@ module fmt_input_reg (
     end
   end
 
-  // Skid entry, loaded only when the head cannot take the beat
+  // Load the skid entry only when the head cannot take the beat
   always_ff @(posedge clk) begin
     if (accept && (skid_valid || !head_free)) begin
       skid_data <= s_axis_tdata;

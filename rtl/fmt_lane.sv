@@ -24,13 +24,13 @@ module fmt_lane
   logic signed [17:0]           base;
   logic signed [17:0]           total;
 
-  // Stage 3 register
+  // Register the steered index
   always_ff @(posedge clk) begin
     index <= steer_index;
     subset <= steer_subset;
   end
 
-  // Stage 4: endpoint pair and weight
+  // Select the endpoint pair and weight in stage 4
   // The weight is 9i + [i >= 4] for 3-bit indices and 21i + [i >= 2] for 2-bit ones, and the
   // quarter supplies 9 or 21 times each difference, so a lane multiplies by the index alone.
   assign e0 = subset[1] ? subset_e0[2] : (subset[0] ? subset_e0[1] : subset_e0[0]);
@@ -45,7 +45,7 @@ module fmt_lane
     step_count <= index;
   end
 
-  // Stage 5: add i times the step, then drop six bits
+  // Add i times the step in stage 5 and drop six bits
   assign total = base + $signed({1'b0, step_count}) * step_held;
 
   always_ff @(posedge clk) begin

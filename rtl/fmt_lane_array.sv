@@ -39,7 +39,7 @@ module fmt_lane_array
   logic [8:0]                       stage4_block;
   logic                             stage4_frame_start;
 
-  // Stage 3 steering
+  // Steer the indices in stage 3
   fmt_partition u_partition (
     .block_mode   (block_mode),
     .shape_word   (shape_word),
@@ -50,7 +50,7 @@ module fmt_lane_array
 
   assign wide_index = block_mode == 2'd0;
 
-  // Endpoint pair of each subset, and the difference times 9 or 21
+  // Form e0, e1 - e0 and 9 or 21 times the difference for each subset
   for (genvar subset = 0; subset < 3; subset++) begin : g_pair
     logic signed [15:0] difference;
 
@@ -60,7 +60,7 @@ module fmt_lane_array
     assign subset_step[subset] = wide_index ? (difference <<< 3) + difference : (difference <<< 4) + (difference <<< 2) + difference;
   end
 
-  // Valid and strip position
+  // Carry valid and strip position
   always_ff @(posedge clk_quarter[0]) begin
     if (reset) begin
       stage3_valid <= 1'b0;
@@ -82,7 +82,7 @@ module fmt_lane_array
     sample_frame_start <= stage4_frame_start;
   end
 
-  // Quarter q holds pixels 8q to 8q + 7, which is line q of the block
+  // Give quarter q pixels 8q to 8q + 7, line q of the block
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
     fmt_lane_quarter #(
       .QUARTER_LANES (QUARTER_LANES)
@@ -98,6 +98,7 @@ module fmt_lane_array
     );
   end
 
+  // Request the clock while any stage holds a block
   assign clock_request = block_valid || stage3_valid || stage4_valid || sample_valid;
 
 endmodule

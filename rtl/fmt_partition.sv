@@ -93,15 +93,7 @@ module fmt_partition
     assign one_ahead = mode_two && !(seen0 && seen1) && !(seen0 && seen2) && !(seen1 && seen2);
     assign window = field[64 + 2*pixel +: 4];
 
-    always_comb begin
-      if (all_ahead) begin
-        narrow_index = window[1:0];
-      end else if (one_ahead) begin
-        narrow_index = window[3:2];
-      end else begin
-        narrow_index = window[2:1];
-      end
-    end
+    assign narrow_index = all_ahead ? window[1:0] : (one_ahead ? window[3:2] : window[2:1]);
 
     assign pixel_index[pixel] = mode_zero ? field[32 + 3*pixel +: 3] : {1'b0, narrow_index[1] && !anchor, narrow_index[0]};
   end

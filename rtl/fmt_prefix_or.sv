@@ -13,7 +13,8 @@ module fmt_prefix_or #(
 
   assign level[0] = flags;
 
-  // Each level is its own module, so that synthesis cannot fold the network into a chain of ORs
+  // Keep each level in its own module. ABC does not see the shape table's clock-to-output delay and would
+  // otherwise fold the network into a much deeper chain of ORs.
   for (genvar stage = 0; stage < LEVELS; stage++) begin : g_level
     fmt_prefix_level #(
       .WIDTH (WIDTH),
