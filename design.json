@@ -31,7 +31,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -61,7 +61,8 @@
       "+test=backpressure +seed=4",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=reset +seed=3"
+      "+test=reset +seed=3",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,10 +27,12 @@ Check the model itself with::
 
 The self-test holds values worked out by hand from the specification: one
 block of each mode, an anchor case, a code-3 case, a mode 1 block whose shape
-has one subset (its last index reads bit 127 and a zero past it), one v210
-group, the markers of a strip, the bank map (240 words in each bank, four
-banks for every block and every beat), stream order of load and swap, and
-frame starts around a geometry command in mid-strip. It ends with
+has one subset (its last index reads bit 127 and a zero past it), a mode 2
+block without subset 0, one v210 group, the markers of a strip, the bank map
+(240 words in each bank, four banks for every block and every beat), stream
+order of load and swap, frame starts around a geometry command in mid-strip,
+and the frame position wrapping after ``S x T`` strips. It also checks that
+the directed shapes below reach what they are meant to reach. It ends with
 ``SELF-TEST PASS`` or ``SELF-TEST FAIL`` and exits non-zero on a failure.
 
 Vectors
@@ -58,21 +60,71 @@ File            Contents
 =========  ===========  ======  =============  ==================================================
 Case       Input beats  Strips  Frame starts   Contents
 =========  ===========  ======  =============  ==================================================
-mixed      1209         3       every strip    all 128 shapes loaded and swapped in, then three
-                                               strips of random blocks of all three modes,
-                                               with random shapes that include mismatched ones
-config     1976         5       strips 0, 2,   geometry ``S = 1, T = 2``, loads into the shadow
-                                and 4          in mid-strip, a load to an address of the active
+mixed      1209         3       every strip    all 128 shapes loaded and swapped in, the last
+                                               of each plane directed, then three strips of
+                                               random blocks of all three modes, with random
+                                               shapes that include mismatched ones, each strip
+                                               opening its luma row 0 and chroma row with
+                                               directed blocks
+config     3056         8       strips 0, 2,   geometry ``S = 1, T = 2``, loads into the shadow
+                                6 and 7        in mid-strip, a load to an address of the active
                                                table, a swap between blocks, swap then load, load
                                                then swap then a block that reads the new shape,
                                                commands with no effect (opcodes 0 and 15),
-                                               reserved bits set, geometry ``S = 3, T = 1`` as
-                                               strip 1 is sent, and geometry after 150 blocks
-                                               of a partial strip
+                                               reserved bits set, geometry ``S = 2, T = 2`` as
+                                               strip 1 is sent, five strips after it so that
+                                               both the strip and the tile-row count wrap with
+                                               no new command, and geometry
+                                               ``S = 8, T = 1024`` after 150 blocks of a partial
+                                               strip
 =========  ===========  ======  =============  ==================================================
 
 Both cases start from the state after reset, so the bench can play either one
-after any reset. Together the vectors take about 440 KB.
+after any reset. Together the vectors take about 620 KB.
+
+Directed shapes
+~~~~~~~~~~~~~~~
+
+Random shape words nearly always hold code 0 in the first few pixels, so the
+steering logic would rarely see a pixel with subsets 1 and 2 ahead of it and
+no subset 0, or an anchor late in the block. The mixed case therefore loads
+directed shapes at the top of each plane's table (shapes 26 to 63 in luma and
+29 to 63 in chroma).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Shapes
+     - Count
+     - Reached in the steering logic
+   * - Only code 1, only code 2, only code 3
+     - 3
+     - one subset ahead of every pixel
+   * - Pixels 0 and 1 in subsets 1 and 2, then codes 1 to 3, with code 0
+       nowhere, in pixel 31 or in pixels 24 to 31
+     - 3
+     - subsets 1 and 2 ahead without subset 0
+   * - Codes 0 and 1 only, or codes 0 and 2 or 3 only, with the missing
+       subset in pixel 31
+     - 2
+     - subset 0 and one other ahead
+   * - One code up to pixel 29 and the other two in pixels 30 and 31, or one
+       code up to pixel 30 and another in pixel 31
+     - 6
+     - anchors on the last pixels
+   * - Ladder: the second subset joins at pixel ``p`` and the third at
+       ``p + 15``, in each order of the three subsets (``p`` from 1 to 8 in
+       luma, 9 to 15 in chroma)
+     - 24 luma, 21 chroma
+     - an anchor of every subset on every pixel from 1 to 30
+
+Both planes hold the first four groups, each with its own random fill. In
+mode 2 they reach every mix of one or two subsets ahead of every pixel that
+can have it. The directed blocks are random blocks with a chosen shape and
+mode: the first four groups in modes 1 and 2 in strip 0, the ladder in mode 2
+in strip 1, and the ladder in mode 2 with every index bit set in strip 2, so
+that an anchor read at full width shows a one in its top bit.
 
 Testbench
 ---------
@@ -88,9 +140,10 @@ The clock wrappers instantiate three kit cells (``INVx1_ASAP7_75t_L``,
 models, and a run by hand needs models of them on the command line.
 
 ``+test`` selects the run and ``+seed`` its random choices. ``+period_ns``
-sets the clock period (943 ps when absent). ``scan_clk`` is held low, and
-``scan_en`` and ``scan_in`` at zero. The bench instantiates the design
-once as ``dut``, overrides no parameter and only reads the vector files.
+sets the clock period (943 ps when absent). Outside the scan run,
+``scan_clk`` is held low, and ``scan_en`` and ``scan_in`` at zero. The bench
+instantiates the design once as ``dut``, overrides no parameter and only
+reads the vector files.
 
 The bench drives and samples the ports on the falling edge of ``clk``, so a
 transfer is known before the rising edge that completes it. Every run ends
@@ -134,7 +187,8 @@ Checks in every run
 The bench offers random data and ``s_axis_tuser`` while ``s_axis_tvalid`` is
 low, and drives ``s_axis_tlast`` at random, because the block must ignore
 them. A run that makes no transfer for 3000 cycles, or runs past 40,000
-cycles, fails.
+cycles, fails. The scan run is the exception to this section, because it
+stops ``clk``.
 
 Runs
 ~~~~
@@ -160,7 +214,8 @@ Runs
    * - ``+test=config``
      - Case config at full rate, the DMA always ready.
      - Table contents across loads and swaps, markers across geometry
-       commands.
+       commands, and the frame start again after ``S x T`` strips with no
+       new command.
      - Configuration commands, Where requests meet
      - 11, 12
    * - ``+test=bursts``
@@ -199,3 +254,46 @@ Runs
        reset values, and correct strips after every reset.
      - Reset
      - 2, 5
+   * - ``+test=scan``
+     - ``clk`` held low, ``scan_en`` high and 640 cycles of ``scan_clk`` at
+       5 ns. ``scan_in`` changes every cycle, ``rst_n`` is low for the first
+       six cycles, and the mixed case's beats are offered after that. Inputs
+       change a quarter period after each falling edge.
+     - Every change of an output port (``scan_out``, ``s_axis_tready`` and
+       every ``m_axis`` output) falls within 1 ns after a rising edge of
+       ``scan_clk``, and at least one output changes. Function is not
+       checked, so the run also holds on a netlist whose chains shift.
+     - Clocks and modes
+     - 4
+
+In the RTL, ``scan_en`` high opens every clock gate and the root mux passes
+``scan_clk``, so the scan run resets the design and ``s_axis_tready`` rises.
+In a netlist with scan chains the same inputs shift the chains instead. A
+root mux that passed ``scan_clk`` inverted would move every output after the
+falling edge, and this run fails on it.
+
+Known survivor
+--------------
+
+One mutant of the tile writer cannot be seen at the ports: ``words_valid``
+set to 1 instead of 0 in reset. While the writer is in reset it then writes
+its last word (the registered ``write_data`` at ``write_address``) into half
+0 of the buffer in every cycle, and once more in the first cycle after reset.
+No input sequence shows that word, for these reasons:
+
+- Every leaf of the reset tree has the same depth, so the merger, the
+  writer and the buffer enter and leave reset on the same edges. The merger
+  stops reading on the first of them, and the first stale write comes one
+  edge later, so no read meets it.
+- The reset sets ``write_half`` to 0, so the first strip after reset is
+  written into half 0, and the merger reads half 0 only after that strip's
+  strip-complete flag.
+- A strip completes only after blocks 0 to 359 have passed the writer in
+  order since the last reset or geometry command, and those blocks write
+  every address from 0 to 239 of all four banks. The stale word is
+  therefore overwritten before any read, whatever its address (an address
+  from 240 to 255 is never read).
+
+Resets of 1 to 300 cycles at the last blocks of a strip, while a strip is
+sent, while idle and late in the config case were run on a copy of the RTL
+with this change, and every run passed.

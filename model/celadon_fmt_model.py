@@ -297,6 +297,10 @@ def command_swap():
     return (1, OP_SWAP_TABLES)
 
 
+def shape_word(codes):
+    return sum(code << (2 * pixel) for pixel, code in enumerate(codes))
+
+
 def random_shape(generator):
     kind = generator.randrange(6)
     if kind == 0:
@@ -308,11 +312,62 @@ def random_shape(generator):
         codes = [generator.randrange(3) for _ in range(PIXELS)]
         codes[generator.randrange(PIXELS)] = 1
         codes[generator.randrange(PIXELS)] = 2
-        return sum(code << (2 * pixel) for pixel, code in enumerate(codes))
+        return shape_word(codes)
     if kind == 2:
         # One subset only
         return 0
     return generator.getrandbits(64)
+
+
+def directed_shapes(generator):
+    # Random words almost always hold code 0 early. These leave a subset out, bring it in late, or put
+    # the anchors on the last pixels, so that every mix of subsets ahead of a pixel is reached.
+    def fill(first, choices, last=()):
+        middle = [generator.choice(choices) for _ in range(PIXELS - len(first) - len(last))]
+        return shape_word(list(first) + middle + list(last))
+
+    return [
+        shape_word([3] * PIXELS),
+        shape_word([1] * PIXELS),
+        shape_word([2] * PIXELS),
+        fill([1, 2], (1, 2, 3)),
+        fill([3, 1], (1, 2, 3), [0]),
+        fill([2, 1], (1, 2, 3), [0] * 8),
+        fill([0, 1], (0, 1), [2]),
+        fill([0, 3], (0, 2, 3), [1]),
+        shape_word([0] * (PIXELS - 2) + [1, 2]),
+        shape_word([1] * (PIXELS - 2) + [3, 0]),
+        shape_word([2] * (PIXELS - 2) + [0, 1]),
+        shape_word([3] * (PIXELS - 1) + [1]),
+        shape_word([2] * (PIXELS - 1) + [0]),
+        shape_word([0] * (PIXELS - 1) + [3]),
+    ]
+
+
+def ladder_shapes(generator, entries):
+    # The second subset joins at pixel p and the third at p + 15, in each order of the three subsets.
+    # With entries 1 to 15 shared out between the planes, every subset has an anchor on every pixel
+    # from 1 to 30.
+    shapes = []
+    for entry in entries:
+        for rotation in range(3):
+            order = [(rotation + step) % 3 for step in range(3)]
+            subsets = []
+            for pixel in range(PIXELS):
+                if pixel < entry:
+                    allowed = order[:1]
+                elif pixel == entry:
+                    allowed = order[1:2]
+                elif pixel < entry + 15:
+                    allowed = order[:2]
+                elif pixel == entry + 15:
+                    allowed = order[2:]
+                else:
+                    allowed = order
+                subsets.append(generator.choice(allowed))
+            codes = [generator.choice((2, 3)) if subset == 2 else subset for subset in subsets]
+            shapes.append(shape_word(codes))
+    return shapes
 
 
 def random_block(generator, shapes, reserved_noise=False, mode=None):
@@ -356,12 +411,33 @@ def load_table(generator, shapes_by_plane, words):
 
 
 def case_mixed(generator):
-    # Every shape of both planes, then three strips back to back
+    # Every shape of both planes, the last ones directed, then three strips back to back
     every = [list(range(64)), list(range(64))]
     beats = load_table(generator, every, {})
+    special = {}
+    ladder = {}
+    for plane, entries in ((0, range(1, 9)), (1, range(9, 16))):
+        shapes = directed_shapes(generator)
+        rungs = ladder_shapes(generator, entries)
+        first = 64 - len(shapes) - len(rungs)
+        for offset, word in enumerate(shapes + rungs):
+            beats[64 * plane + first + offset] = command_load(plane, first + offset, word)
+        special[plane] = range(first, first + len(shapes))
+        ladder[plane] = range(first + len(shapes), 64)
     beats.append(command_swap())
-    for _ in range(3):
-        beats += strip_blocks(generator, every)
+
+    # Open luma row 0 and the chroma row of each strip with directed blocks. The ladder comes twice,
+    # the second time with every index bit set, so that an anchor read at full width shows a one.
+    ones = ((1 << (BLOCK_BITS - MODE_FIELDS[2]["index_bit"])) - 1) << MODE_FIELDS[2]["index_bit"]
+    strips = [strip_blocks(generator, every) for _ in range(3)]
+    for number, shapes_by_plane, modes, forced in ((0, special, (1, 2), 0), (1, ladder, (2,), 0),
+                                                    (2, ladder, (2,), ones)):
+        for plane, start in ((0, 0), (1, 2 * BLOCKS_PER_ROW)):
+            blocks = [(0, random_block(generator, [shape], mode=mode)[1] | forced)
+                      for shape in shapes_by_plane[plane] for mode in modes]
+            strips[number][start:start + len(blocks)] = blocks
+    for strip in strips:
+        beats += strip
     return beats
 
 
@@ -392,12 +468,12 @@ def case_config(generator):
     beats.append((1, 0xF | (generator.getrandbits(124) << 4)))
     beats += strip_blocks(generator, used, 160, 200, reserved_noise=True)
 
-    # Strips 2 and 3 after geometry that arrives while strip 1 is sent
-    beats.append(command_geometry(3, 1, noise=generator.getrandbits(60) << 64))
-    beats += strip_blocks(generator, used)
-    beats += strip_blocks(generator, used)
+    # Geometry while strip 1 is sent, then two frames of 2 x 2 strips with no new command
+    beats.append(command_geometry(2, 2, noise=generator.getrandbits(60) << 64))
+    for _ in range(5):
+        beats += strip_blocks(generator, used)
 
-    # Partial strip discarded by geometry, then strip 4
+    # Partial strip discarded by geometry, then strip 7
     beats += strip_blocks(generator, used, 150, 0)
     beats.append(command_geometry(8, 1024))
     beats += strip_blocks(generator, used)
@@ -488,6 +564,36 @@ def self_test():
     expected = [0] * 30 + [430, 210]
     check(results, "mode 1 with a one-subset shape", decode_block(data, 0), expected)
 
+    # Mode 2 without subset 0: anchors 0 and 1, pixel 31 reads bit 127 and a zero past it
+    subsets = pixel_subsets(2, shape_word([1, 2] + [3] * 30))
+    positions = index_positions(2, subsets)
+    check(results, "mode 2 without subset 0", [positions[p] for p in (0, 1, 2, 31)],
+          [(67, 1), (68, 1), (69, 2), (127, 2)])
+
+    # Directed shapes: every mix of one or two subsets ahead of every pixel that can have it
+    mixes = {1: set(), 2: set()}
+    for word in directed_shapes(random.Random(1)):
+        for mode in (1, 2):
+            subsets = pixel_subsets(mode, word)
+            for pixel in range(1, PIXELS):
+                mixes[mode].add((pixel, frozenset(subsets[:pixel])))
+    wanted = set()
+    for mode, kinds in ((1, ({0}, {1}, {0, 1})), (2, ({0}, {1}, {2}, {0, 1}, {0, 2}, {1, 2}))):
+        for kind in kinds:
+            for pixel in range(len(kind), PIXELS):
+                wanted.add((mode, pixel, frozenset(kind)))
+    reached = {(mode, pixel, kind) for mode in mixes for pixel, kind in mixes[mode]}
+    check(results, "directed shapes reach every subset mix", sorted(wanted - reached, key=str), [])
+
+    # Ladder shapes: an anchor of every subset on every pixel from 1 to 30
+    placed = set()
+    generator = random.Random(1)
+    for word in ladder_shapes(generator, range(1, 9)) + ladder_shapes(generator, range(9, 16)):
+        subsets = pixel_subsets(2, word)
+        placed |= {(subsets[pixel], pixel) for pixel in anchor_pixels(subsets)}
+    wanted = {(subset, pixel) for subset in range(3) for pixel in range(1, PIXELS - 1)}
+    check(results, "ladder anchors on pixels 1 to 30", sorted(wanted - placed), [])
+
     # Fitting shapes end exactly at bit 127
     generator = random.Random(5)
     ends = set()
@@ -536,6 +642,12 @@ def self_test():
     strips = formatter.run(beats)
     check(results, "frame starts with geometry", [s["frame_start"] for s in strips], [True, True, False])
     check(results, "last block of each strip", [s["last_block"] for s in strips], [360, 821, 1181])
+
+    # Frame position wraps at S x T with no new command
+    formatter = Formatter()
+    strips = formatter.run([command_geometry(2, 2)] + [zero_block] * (5 * BLOCKS_PER_STRIP))
+    check(results, "frame wraps after 2 x 2 strips", [s["frame_start"] for s in strips],
+          [True, False, False, False, True])
 
     # Beat markers and the first beat of a flat strip
     luma = [[0x100] * LINE_SAMPLES for _ in range(LUMA_LINES)]

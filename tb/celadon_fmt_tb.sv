@@ -10,7 +10,7 @@ module celadon_fmt_tb;
   localparam int CASE_MIXED = 0;
   localparam int CASE_CONFIG = 1;
   localparam int CASES = 2;
-  localparam int INPUT_DEPTH = 4096;
+  localparam int INPUT_DEPTH = 8192;
   localparam int OUTPUT_DEPTH = 4096;
   localparam int STRIP_DEPTH = 8;
   localparam int SEGMENT_DEPTH = 8;
@@ -23,6 +23,10 @@ module celadon_fmt_tb;
   localparam int FINAL_IDLE = 64;
   localparam int ERROR_LIMIT = 20;
   localparam int NEVER = 1 << 30;
+  localparam int SCAN_PERIOD_PS = 5000;
+  localparam int SCAN_WINDOW_PS = 1000;
+  localparam int SCAN_CYCLES = 640;
+  localparam int SCAN_RESET_CYCLES = 6;
 
   // Ports
   logic         clk;
@@ -148,7 +152,13 @@ module celadon_fmt_tb;
   int           strips_seen;
   bit           finished;
 
-  // Clock
+  // Scan shift state
+  bit           scan_watch;
+  int           scan_changes;
+  logic [532:0] scan_ports;
+  logic [532:0] scan_ports_before;
+
+  // Clocks
   initial begin
     clk = 1'b0;
     scan_clk = 1'b0;
@@ -157,6 +167,16 @@ module celadon_fmt_tb;
     end
     high_ps = $rtoi(period_ns * 500.0 + 0.5);
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+
+    // Hold clk low and run scan_clk alone in the scan run
+    if ($test$plusargs("test=scan")) begin
+      forever begin
+        #(SCAN_PERIOD_PS / 2 * 1ps);
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD_PS / 2 * 1ps);
+        scan_clk = 1'b0;
+      end
+    end
     forever begin
       #(low_ps * 1ps);
       clk = 1'b1;
@@ -266,6 +286,7 @@ module celadon_fmt_tb;
       stall_cycles = 1200;
     end else if (test_name == "backpressure") begin
       plan_segment(0, (seed % 2 == 1) ? CASE_MIXED : CASE_CONFIG, -1, 0, -1);
+    end else if (test_name == "scan") begin
     end else if (test_name == "reset") begin
 
       // Mid-traffic resets, a reset while idle, and one on the first acceptance
@@ -708,6 +729,93 @@ module celadon_fmt_tb;
     end
   endtask
 
+  // Scan shift: outputs move only just after a rising edge of scan_clk
+  assign scan_ports = {scan_out, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata};
+
+  function automatic string moved_ports(input logic [532:0] moved);
+    string names;
+    names = "";
+    if (moved[532:517] != 0) begin
+      names = {names, " scan_out"};
+    end
+    if (moved[516]) begin
+      names = {names, " s_axis_tready"};
+    end
+    if (moved[515:512] != 0) begin
+      names = {names, " m_axis_tvalid/tlast/tuser"};
+    end
+    if (moved[511:0] != 0) begin
+      names = {names, " m_axis_tdata"};
+    end
+    return names.substr(1, names.len() - 1);
+  endfunction
+
+  always @(scan_ports) begin
+    if (scan_watch) begin
+      check_scan_change();
+    end
+  end
+
+  task automatic check_scan_change();
+    realtime now;
+    int now_ps;
+    int phase_ps;
+    string names;
+
+    // Read the time through a variable, since Verilator truncates $realtime inside $rtoi
+    now = $realtime;
+    now_ps = $rtoi(now * 1000.0 + 0.5);
+    phase_ps = (now_ps + SCAN_PERIOD_PS / 2) % SCAN_PERIOD_PS;
+    names = moved_ports(scan_ports ^ scan_ports_before);
+    scan_ports_before = scan_ports;
+    if (phase_ps >= SCAN_PERIOD_PS / 2 && phase_ps < SCAN_PERIOD_PS / 2 + SCAN_WINDOW_PS) begin
+      fail($sformatf("%s changed at %0d ps, %0d ps after a falling edge of scan_clk", names, now_ps,
+                     phase_ps - SCAN_PERIOD_PS / 2));
+    end else if (phase_ps >= SCAN_WINDOW_PS) begin
+      fail($sformatf("%s changed at %0d ps, away from the edges of scan_clk", names, now_ps));
+    end
+    if (scan_changes == 0) begin
+      $display("scan: first change at %0d ps (%s), %0d ps after a rising edge of scan_clk", now_ps, names,
+               phase_ps);
+    end
+    scan_changes = scan_changes + 1;
+  endtask
+
+  // Shift with clk stopped. In the RTL the gates pass scan_clk and the design runs on it, and in the
+  // netlist the same inputs shift the chains, so only the edge and the fact of a change are checked.
+  task automatic run_scan();
+    scan_en = 1'b1;
+    m_axis_tready = 1'b1;
+    #1ns;
+    scan_ports_before = scan_ports;
+    scan_watch = 1'b1;
+    $display("scan: scan_en high, clk stopped, %0d cycles of scan_clk at %0d ps", SCAN_CYCLES, SCAN_PERIOD_PS);
+
+    // Drive the inputs between a falling and a rising edge
+    for (int cycle = 0; cycle < SCAN_CYCLES; cycle++) begin
+      @(negedge scan_clk);
+      #(SCAN_PERIOD_PS / 4 * 1ps);
+      scan_in = 16'(next_random());
+      rst_n = cycle >= SCAN_RESET_CYCLES;
+      s_axis_tvalid = cycle >= SCAN_RESET_CYCLES;
+      s_axis_tdata = input_memory[cycle][127:0];
+      s_axis_tuser = input_memory[cycle][128];
+      s_axis_tlast = 1'(next_random());
+      if (cycle == SCAN_RESET_CYCLES) begin
+        $display("scan: rst_n high and beats offered from cycle %0d", cycle);
+      end
+    end
+
+    // Stop watching after the last edge and require a change
+    @(posedge scan_clk);
+    #(SCAN_PERIOD_PS / 4 * 1ps);
+    scan_watch = 1'b0;
+    if (scan_changes == 0) begin
+      fail($sformatf("no output changed in %0d cycles of scan_clk", SCAN_CYCLES));
+    end
+    $display("scan: %0d output changes in %0d cycles of scan_clk", scan_changes, SCAN_CYCLES);
+  endtask
+
   // Main sequence
   initial begin
     rst_n = 1'b0;
@@ -752,6 +860,8 @@ module celadon_fmt_tb;
     pending_switch = 1'b0;
     pending_reset_edge = -1;
     pending_reset_length = 0;
+    scan_watch = 1'b0;
+    scan_changes = 0;
 
     // Read the plusargs and the vectors
     test_name = "workload";
@@ -769,18 +879,27 @@ module celadon_fmt_tb;
     load_case(CASE_CONFIG, "config", case_input_count[CASE_MIXED], BEATS_PER_STRIP * case_strips[CASE_MIXED]);
     plan_run();
 
-    // Hold reset for the first three edges
-    rst_n_level = 1'b0;
-    reset_remaining = 2;
-    reset_assert_edge = 1;
-    reset_release_edge = NEVER;
-    last_progress_edge = 0;
-    start_segment(0);
-    while (!finished) begin
-      @(negedge clk);
-      cycle_step();
+    // Play the segments, or shift with scan_clk alone
+    if (test_name == "scan") begin
+      run_scan();
+      report();
+    end else begin
+
+      // Hold reset for the first three edges
+      rst_n_level = 1'b0;
+      reset_remaining = 2;
+      reset_assert_edge = 1;
+      reset_release_edge = NEVER;
+      last_progress_edge = 0;
+      start_segment(0);
+
+      // Step one cycle at each falling edge
+      while (!finished) begin
+        @(negedge clk);
+        cycle_step();
+      end
+      report();
     end
-    report();
     $finish;
   end
 
