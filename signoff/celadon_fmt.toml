@@ -31,3 +31,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Seven-metal platform, made at build time from the installed kit
+[platform]
+lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_7m/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_7m/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7_7m/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7_7m/rcx_patterns.rules"

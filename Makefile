@@ -1,0 +1,122 @@
+# Celadon-FMT build
+
+BUILD = build
+THREADS = 4
+
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR = $(BUILD)/platform/asap7_7m
+SDC_FILE = flow/constraints/celadon_fmt.sdc
+RTL_FILES = rtl/fmt_pkg.sv $(filter-out rtl/fmt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+NETLIST = $(BUILD)/synth/celadon_fmt.v
+PNR = $(BUILD)/pnr
+
+.PHONY: all platform check-stack synth floorplan scan pdn place stitch repair dplace clean
+.DELETE_ON_ERROR:
+
+all: dplace
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a hash file that is rewritten only when the md5 of
+# its inputs (and of any settings given as text) differs from the last run.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+FORCE:
+
+# Seven-metal platform
+# Later stages hash the md5 list of the built platform, so a change to the
+# script that leaves its output alone redoes nothing downstream.
+KIT_FILES := $(shell find $(KIT_DIR) -type f -o -type l | sort)
+
+platform: $(PLATFORM_DIR).md5
+
+$(PLATFORM_DIR).hash: flow/platform/reduce_stack.tcl scripts/check_stack.tcl $(KIT_FILES) FORCE
+	$(call stamp)
+
+$(PLATFORM_DIR).md5: $(PLATFORM_DIR).hash
+	tclsh flow/platform/reduce_stack.tcl $(PLATFORM_DIR)
+	tclsh scripts/check_stack.tcl $(PLATFORM_DIR)
+	cd $(PLATFORM_DIR) && find . -type f | sort | xargs md5sum > $(abspath $@)
+
+check-stack: platform
+	tclsh scripts/check_stack.tcl $(PLATFORM_DIR)
+
+# Synthesis with OpenROAD-flow-scripts
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin and must not be mapped.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/celadon_fmt/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/synth/config.mk) \
+  WORK_HOME=$(abspath $(BUILD)/orfs) \
+  PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  SDC_FILE=$(abspath $(SDC_FILE)) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+synth: $(NETLIST)
+
+$(BUILD)/synth/synth.hash: $(RTL_FILES) flow/synth/config.mk flow/synth/synth.tcl $(SDC_FILE) $(PLATFORM_DIR).md5 FORCE
+	$(call stamp,$(DONT_USE_CELLS))
+
+# Clear the previous run, since ORFS itself follows file dates
+$(NETLIST): $(BUILD)/synth/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_RESULTS)/1_2_yosys.sdc $(BUILD)/synth/celadon_fmt.sdc
+
+# Place and route stages, one OpenROAD run each
+PNR_COMMON = flow/pnr/libraries.tcl $(SDC_FILE) $(PLATFORM_DIR).md5
+PNR_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) RESULTS_DIR=$(abspath $(PNR)) \
+  SDC_FILE=$(abspath $(SDC_FILE)) NETLIST=$(abspath $(NETLIST)) THREADS=$(THREADS)
+run_stage = env $(PNR_ENV) openroad -no_init -exit -threads $(THREADS) -log $(PNR)/$(1).log flow/pnr/$(1).tcl
+
+floorplan: $(PNR)/1_floorplan.odb
+$(PNR)/floorplan.hash: $(NETLIST) flow/pnr/floorplan.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(PNR)/1_floorplan.odb: $(PNR)/floorplan.hash
+	$(call run_stage,floorplan)
+
+scan: $(PNR)/2_scan.odb
+$(PNR)/scan.hash: $(PNR)/1_floorplan.odb flow/pnr/scan.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(PNR)/2_scan.odb: $(PNR)/scan.hash
+	$(call run_stage,scan)
+
+pdn: $(PNR)/3_pdn.odb
+$(PNR)/pdn.hash: $(PNR)/2_scan.odb flow/pnr/pdn.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(PNR)/3_pdn.odb: $(PNR)/pdn.hash
+	$(call run_stage,pdn)
+
+place: $(PNR)/4_place.odb
+$(PNR)/place.hash: $(PNR)/3_pdn.odb flow/pnr/place.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(PNR)/4_place.odb: $(PNR)/place.hash
+	$(call run_stage,place)
+
+stitch: $(PNR)/5_stitch.odb
+$(PNR)/stitch.hash: $(PNR)/4_place.odb flow/pnr/stitch.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(PNR)/5_stitch.odb: $(PNR)/stitch.hash
+	$(call run_stage,stitch)
+
+repair: $(PNR)/6_repair.odb
+$(PNR)/repair.hash: $(PNR)/5_stitch.odb flow/pnr/repair.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(PNR)/6_repair.odb: $(PNR)/repair.hash
+	$(call run_stage,repair)
+
+dplace: $(PNR)/7_dplace.odb
+$(PNR)/dplace.hash: $(PNR)/6_repair.odb flow/pnr/dplace.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(PNR)/7_dplace.odb: $(PNR)/dplace.hash
+	$(call run_stage,dplace)
+
+clean:
+	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/orfs $(PNR)
