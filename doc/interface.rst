@@ -128,6 +128,10 @@ high. The minimum assertion is one cycle (``E1 = E0 + 1``).
 - A beat whose handshake falls on ``E0`` is discarded.
 - From the cycle after ``E0`` until the cycle after ``E1 + 3``,
   ``s_axis_tready`` and ``m_axis_tvalid`` are low, so no transfer completes.
+  ``m_axis_tuser`` and ``m_axis_tlast`` are low in the same cycles, so every
+  control output is known from the cycle after ``E0`` even when the block
+  starts from an unknown state. ``m_axis_tdata`` is not defined while
+  ``m_axis_tvalid`` is low.
 - In the cycle after ``E1 + 3``, ``s_axis_tready`` is high, so a beat
   offered then is the first one accepted after reset.
 - Every block, beat and partial strip in flight at ``E0`` is lost. A strip

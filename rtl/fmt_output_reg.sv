@@ -106,8 +106,10 @@ module fmt_output_reg (
   end
 
   assign m_axis_tdata = head_data;
-  assign m_axis_tuser = head_user;
-  assign m_axis_tlast = head_last;
+
+  // Hold the markers low until the reset reaches the head registers
+  assign m_axis_tuser = port_quiet ? 2'b00 : head_user;
+  assign m_axis_tlast = head_last && !port_quiet;
 
   assign clock_request = head_valid || beat_valid;
 

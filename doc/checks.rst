@@ -1,0 +1,121 @@
+Project checks
+==============
+
+Two simulations cover what the sign-off command does not measure: a scan
+shift through every chain of the final netlist, and a four-state simulation
+of reset. Both run in Icarus Verilog, print their progress as they go and end
+with one ``PASS`` or ``FAIL`` line. They exit with 0 only on a pass. A
+missing tool, input file, model or verdict line counts as a failure.
+
+Scan shift simulation
+---------------------
+
+Run it from the project root::
+
+    tclsh tests/scan/run_scan_shift.tcl [-work DIR] [NETLIST]
+
+``NETLIST`` defaults to ``build/pnr/final.v``. It must be the flat netlist
+that OpenROAD writes with ``write_verilog`` after the chains are stitched.
+The work folder (default ``/tmp/celadon_fmt_scan_shift``) receives the cell
+models, the compiled bench and the logs.
+
+The script first traces each chain in the netlist, from ``scan_in[i]``
+through the SI and QN pins of the scan flops to ``scan_out[i]``. Buffers and
+inverters on the links are followed. The trace gives the chain's length and
+whether its output is inverted. The ASAP7 scan flop (``SDFHx*``) has only
+QN, so every stage inverts, and a chain of odd length returns the pattern
+inverted unless an inverter on a link cancels it. The bench receives the
+lengths from the script and does not depend on the size of the design.
+
+The bench (``tests/scan/scan_shift_tb.sv``) then holds ``scan_en`` high and
+``clk`` low, so that the root clock mux ``u_clock_mux`` passes ``scan_clk``
+at 5 ns. Each chain receives an alternating pattern that is broken once by a
+six-bit marker holding the chain number. Every flop starts unknown. After a
+chain's length in shifts, ``scan_out[i]`` must return the pattern for the
+remaining shifts, whose count (twice the longest chain plus 8) exceeds the
+chain's length. A wrong length, a swapped chain or an unclocked flop
+therefore shows as a mismatch.
+
+==================  ==============================================================
+Item                Pass when
+==================  ==============================================================
+Chains              16, one for each ``scan_in`` bit, each ending at the
+                    ``scan_out`` bit of the same number
+Lengths             the longest and shortest chain differ by at most one flop
+Flops               every scan flop lies on one chain, and no flop or latch
+                    without a scan input is left
+Test pins           the SE pin of every clock gate, root and leaf, and the select
+                    pins of ``u_clock_mux`` (``u_mux/B2``, ``u_select_inv/A``) are
+                    driven from ``scan_en`` through buffers only
+Shift               no chain gives a mismatch, and each is compared over more
+                    shifts than its length
+==================  ==============================================================
+
+Note that Yosys ties the SE pin of every leaf gate from its ``clockgate``
+pass low, so the scan stage must connect them to ``scan_en``. A gate whose
+SE stays low fails the test pin check, and the flops behind it also fail to
+shift in the simulation, because the gate's enable is unknown or low there.
+
+The cell models are written at run time into the work folder, from the
+kit's typical Liberty files by Yosys (``read_liberty``, ``write_verilog``).
+No kit file is copied into the project. Because Liberty gives the clock gates
+no function, the project's own models in ``tests/models/`` replace them. Each
+is a latch that is open while CLK is low, followed by an AND. In the written
+models a flop becomes unknown on a clock edge to or from X. This is needed
+because Icarus counts 0 to X as a rising edge and would otherwise shift
+through a gate whose enable is unknown. Physical cells get empty modules, and
+the macros use the project's models in ``sim/``.
+
+On the placed netlist of 5,940 scan flops (44,460 instances) the run takes
+80 to 95 s, most of it in the simulation.
+
+Four-state reset simulation
+---------------------------
+
+Run it from the project root::
+
+    tclsh tests/reset/run_reset_xcheck.tcl [-source DIR] [-netlist FILE] [-work DIR]
+
+By default it compiles the RTL files listed in ``design.json``, the macro
+models in ``sim/`` and the cell models in ``tests/models/`` (``INVx1``,
+``AO22x2``, ``ICGx1`` and ``ICGx2``) with ``iverilog -g2012``. ``-source``
+takes ``design.json``, the RTL and ``sim/`` from another copy of the project,
+which is how you check an edited RTL without touching the checkout.
+``-netlist`` runs the same bench on a flat gate-level netlist, with the cell
+models of the scan shift simulation.
+
+Every variable starts unknown, as Icarus leaves it. ``clk`` runs at 943 ps,
+``scan_en`` is low and ``rst_n`` is low from the first edge. There are two
+runs, one with ``rst_n`` low for one cycle (the minimum of the specification,
+section Reset) and one with it low for eight cycles. After the reset, each
+run does the following:
+
+1. It holds the inputs idle for 300 cycles.
+2. It offers a set geometry command, a load of shape 0 into each plane, a
+   swap and five blocks, then waits 200 cycles.
+3. It completes the strip with 355 more blocks, alternating modes 0 and 1,
+   and lets its 320 beats drain with ``m_axis_tready`` high.
+
+The outputs are checked in the middle of every cycle, from the cycle after
+``E0`` (the first edge that samples ``rst_n`` low) to the end of the run.
+``E0`` and ``E1`` are those of the interface description, section Reset.
+
+===========================  ===================================================
+Check                        Pass when
+===========================  ===================================================
+Known outputs                ``s_axis_tready``, ``m_axis_tvalid``,
+                             ``m_axis_tlast`` and ``m_axis_tuser`` are never X or Z
+Reset window                 ``s_axis_tready`` and ``m_axis_tvalid`` are low from
+                             the cycle after ``E0`` to the cycle after ``E1 + 2``
+Release                      ``s_axis_tready`` is high in the cycle after ``E1 + 3``
+Traffic                      320 beats leave, which shows that the output side
+                             was exercised
+Assertions                   no assertion in the RTL fails
+===========================  ===================================================
+
+Unknown values are tested with a reduction XOR (``^signal === 1'bx``),
+because ``$isunknown`` in Icarus 13 was seen to give wrong results on
+concatenations.
+
+The RTL run takes about 1 s. The gate-level run on the placed netlist takes
+about 50 s.
