@@ -1,7 +1,7 @@
 # Seven-metal platform check
 
-set removed_layers {M8 M9 V7 V8}
-set removed_metals {8 9}
+set removed_layers {M8 M9 V7 V8 V9 Pad}
+set removed_metals {8 9 10}
 set layer_pattern "\\m([join $removed_layers |])\\M"
 
 if {$argc != 1} {
