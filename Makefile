@@ -10,7 +10,8 @@ RTL_FILES = rtl/fmt_pkg.sv $(filter-out rtl/fmt_pkg.sv,$(sort $(wildcard rtl/*.s
 NETLIST = $(BUILD)/synth/celadon_fmt.v
 PNR = $(BUILD)/pnr
 
-.PHONY: all platform check-stack synth floorplan scan pdn place stitch repair dplace clean
+.PHONY: all platform check-stack synth floorplan scan pdn place stitch repair dplace clean \
+  vectors model-check function reset-check scan-check check-floorplan early ci
 .DELETE_ON_ERROR:
 
 all: dplace
@@ -117,6 +118,40 @@ $(PNR)/dplace.hash: $(PNR)/6_repair.odb flow/pnr/dplace.tcl $(PNR_COMMON) FORCE
 	$(call stamp)
 $(PNR)/7_dplace.odb: $(PNR)/dplace.hash
 	$(call run_stage,dplace)
+
+# Reference model and vectors
+vectors:
+	python3 model/celadon_fmt_model.py --self-test --write tests/cases
+
+model-check:
+	python3 model/celadon_fmt_model.py --self-test
+
+# Sign-off of the function: bench, coverage and mutants
+SIGNOFF_CONFIG = signoff/celadon_fmt.toml
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function
+
+# Project checks that sign-off does not make
+reset-check:
+	tclsh tests/reset/run_reset_xcheck.tcl -work $(abspath $(BUILD))/reset_check
+
+scan-check: $(PNR)/7_dplace.odb
+	mkdir -p $(BUILD)/scan_check
+	env DATABASE=$(PNR)/7_dplace.odb NETLIST_OUT=$(BUILD)/scan_check/placed.v \
+	  openroad -no_init -exit -log $(BUILD)/scan_check/write.log flow/pnr/write_netlist.tcl
+	tclsh tests/scan/run_scan_shift.tcl -work $(abspath $(BUILD))/scan_check $(BUILD)/scan_check/placed.v
+
+check-floorplan: $(PNR)/7_dplace.odb
+	env $(PNR_ENV) PLACED_DB=$(abspath $(PNR))/7_dplace.odb openroad -no_init -exit -threads $(THREADS) \
+	  -log $(PNR)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Constraints and taps in every mode on the placed database
+early: $(PNR)/7_dplace.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/7_dplace.odb -j $(THREADS)
+
+# Continuous integration
+ci: model-check check-stack function reset-check dplace check-floorplan scan-check early
 
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/orfs $(PNR)

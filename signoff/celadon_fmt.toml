@@ -1,6 +1,9 @@
 include = "signoff/celadon_fmt.limits.toml"
 design = "design.json"
 
+[vars]
+platform = "build/platform/asap7_7m"
+
 [files]
 synth = "build/synth/celadon_fmt.v"
 odb = "build/pnr/final.odb"
@@ -34,22 +37,22 @@ reason = "scan chains are stitched after placement"
 
 # Seven-metal platform, made at build time from the installed kit
 [platform]
-lef = ["build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef",
-       "build/platform/asap7_7m/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-       "build/platform/asap7_7m/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-       "build/platform/asap7_7m/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+lef = ["$platform/lef/asap7_tech_1x_201209.lef",
+       "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 [[corner]]
 name = "SS"
 role = "slow"
-rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+rcx = "$platform/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
 role = "typical"
-rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+rcx = "$platform/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
 role = "fast"
-rcx = "build/platform/asap7_7m/rcx_patterns.rules"
+rcx = "$platform/rcx_patterns.rules"

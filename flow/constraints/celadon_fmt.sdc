@@ -52,7 +52,10 @@ set_input_delay {*}$outside -max 470 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # Reset and scan ports
-set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+# scan_en gets no delay against clk. It is low in every functional cycle and
+# changes only while the clocks are stopped, so its paths to the scan enables
+# are timed against scan_clk below, as the shift mode times them.
+set control_inputs [get_ports {rst_n scan_in[*]}]
 set_input_delay {*}$outside -max 470 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
