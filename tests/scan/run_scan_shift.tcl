@@ -209,12 +209,20 @@ foreach inst [array names master] {
     lappend selects $inst SE
   }
 }
-foreach {inst pin} {{\u_clock_mux.u_mux} B2 {\u_clock_mux.u_select_inv} A} {
-  if {![info exists master($inst)]} {
-    lappend problems "no clock mux cell $inst"
+
+# Accept either hierarchy separator that the netlist writer uses
+foreach {cell pin} {u_mux B2 u_select_inv A} {
+  set found ""
+  foreach inst [list "\\u_clock_mux.$cell" "\\u_clock_mux/$cell"] {
+    if {[info exists master($inst)]} {
+      set found $inst
+    }
+  }
+  if {$found eq ""} {
+    lappend problems "no clock mux cell u_clock_mux/$cell"
     continue
   }
-  lappend selects $inst $pin
+  lappend selects $found $pin
 }
 foreach {inst pin} $selects {
   if {![dict exists $pins($inst) $pin]} {

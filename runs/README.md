@@ -1,0 +1,11 @@
+# Runs
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% OCV and 28 ps setup uncertainty, ideal clocks before the clock tree.
+A blank cell was not measured in that run.
+
+| Run | Commit | Stage reached | WNS (ps) | TNS (ps) | Hold (ps) | Overflow | DRC | Cells | Cell area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| synth_lanes32 | 238a9c9 | synthesis | +210.6 (no wires) | 0 | -13.7 (before repair) | | | 47,190 | 5,645 | [synth_lanes32.rst](synth_lanes32.rst) |
+| place_r1 | stage scripts before 30cd680 | detailed placement | -3.5 | -28.1 | | 0 | | | | [place_scan_enable.rst](place_scan_enable.rst) |
+| place_r2 | 754fd40 | detailed placement | +41.4 | 0 | | 0 | | 46,423 placed | 6,215 | [place_r2.rst](place_r2.rst) |
