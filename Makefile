@@ -11,7 +11,7 @@ NETLIST = $(BUILD)/synth/celadon_fmt.v
 PNR = $(BUILD)/pnr
 
 .PHONY: all platform check-stack synth floorplan scan pdn place stitch repair dplace clean \
-  vectors model-check function reset-check scan-check check-floorplan early ci
+  vectors model-check power-sources function reset-check scan-check check-floorplan early ci
 .DELETE_ON_ERROR:
 
 all: dplace
@@ -145,6 +145,11 @@ scan-check: $(PNR)/7_dplace.odb
 check-floorplan: $(PNR)/7_dplace.odb
 	env $(PNR_ENV) PLACED_DB=$(abspath $(PNR))/7_dplace.odb openroad -no_init -exit -threads $(THREADS) \
 	  -log $(PNR)/check_floorplan.log scripts/check_floorplan.tcl
+
+# IR feed points at the package bumps, written from the grid
+power-sources: $(PNR)/3_pdn.odb
+	env DATABASE=$(PNR)/3_pdn.odb SOURCES_OUT=signoff/power_sources.toml \
+	  openroad -no_init -exit -log $(PNR)/bump_sources.log scripts/bump_sources.tcl
 
 # Constraints and taps in every mode on the placed database
 early: $(PNR)/7_dplace.odb

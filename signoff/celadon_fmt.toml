@@ -1,4 +1,4 @@
-include = "signoff/celadon_fmt.limits.toml"
+include = ["signoff/celadon_fmt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
@@ -56,3 +56,8 @@ rcx = "$platform/rcx_patterns.rules"
 name = "FF"
 role = "fast"
 rcx = "$platform/rcx_patterns.rules"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "strip boundaries follow from the block count, so the input stream's TLAST is not used"
