@@ -14,6 +14,9 @@ set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 proc straps {net_name} {
   set boxes {}
   set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    error "bump_sources: no net $net_name"
+  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
