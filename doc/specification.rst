@@ -382,12 +382,13 @@ root-level gate right after the clock mux:
 ==================  =============================================================
 Gate                Enabled while
 ==================  =============================================================
-front end           a beat is in stage 1 or 2 (configuration, unpacker, tables)
-lane quarter (x4)   a block is in stages 2 to 5
-tile writer         a block is in stages 4 to 7
-buffer half (x2)    that half is written (a block in stages 5 to 7 for it) or read
+front end           a beat leaves the input register, stage 2 or 3 holds a
+                    block, or a buffer half is released
+lane quarter (x4)   a block is in stages 3 to 6 (the same request for all four)
+tile writer         a block leaves the lanes, or a write is pending
+buffer half (x2)    that half's macros are written or read in the cycle
 plane merger        from the strip-complete flag until the strip's last beat
-                    has left the output queue
+                    has left the output queue (the queue shares this gate)
 ==================  =============================================================
 
 A gate is open in the cycle before work reaches its unit. The distributed
@@ -406,7 +407,10 @@ The outline is a 3:2 rectangle, wider than tall, at 47% utilization (standard
 cells and macros over the core). The macros take ``8 x 16.72 x 84 = 11,236``
 um2 and ``2 x 16.72 x 21.6 = 722`` um2, 11,958 um2 together. With about
 6,500 um2 of cells the core is ``18,458 / 0.47 = 39,270`` um2, about 243 x
-162 um. The outline is fixed at RTL freeze from the measured cell area.
+162 um. The floorplan stage measures the synthesized cell area (5,645 um2 at
+32 lanes) and adds the scan flops' extra area (447 um2), which gives a core
+of 241.056 x 159.300 um inside a die of 245.376 x 163.620 um. The outline is
+fixed at RTL freeze from the measured cell area.
 
 Data flows west to east. The input stream enters on the west edge, the
 output stream leaves on the east edge, and clocks, reset and scan are on the
