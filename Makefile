@@ -11,7 +11,7 @@ NETLIST = $(BUILD)/synth/celadon_fmt.v
 PNR = $(BUILD)/pnr
 
 .PHONY: all platform check-stack synth floorplan scan pdn place stitch repair dplace clean \
-  vectors model-check power-sources function reset-check scan-check check-floorplan early ci
+  vectors model-check power-sources function signoff reset-check scan-check check-floorplan early ci
 .DELETE_ON_ERROR:
 
 all: dplace
@@ -119,6 +119,9 @@ $(PNR)/dplace.hash: $(PNR)/6_repair.odb flow/pnr/dplace.tcl $(PNR_COMMON) FORCE
 $(PNR)/7_dplace.odb: $(PNR)/dplace.hash
 	$(call run_stage,dplace)
 
+# Clock tree, routing and hand-off views
+include flow/pnr/backend.mk
+
 # Reference model and vectors
 vectors:
 	python3 model/celadon_fmt_model.py --self-test --write tests/cases
@@ -154,6 +157,17 @@ power-sources: $(PNR)/3_pdn.odb
 # Constraints and taps in every mode on the placed database
 early: $(PNR)/7_dplace.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/7_dplace.odb -j $(THREADS)
+
+# Full sign-off of the final layout, then the project's own checks
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff: backend
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full || status=1; \
+	tclsh tests/reset/run_reset_xcheck.tcl -work $(abspath $(BUILD))/reset_check || status=1; \
+	env DATABASE=$(BE)/final.odb NETLIST_OUT=$(BE)/scan_netlist.v \
+	  openroad -no_init -exit -log $(BE)/scan_netlist.log flow/pnr/write_netlist.tcl || status=1; \
+	tclsh tests/scan/run_scan_shift.tcl -work $(abspath $(BUILD))/scan_check_final $(BE)/scan_netlist.v || status=1; \
+	exit $$status
 
 # Continuous integration
 ci: model-check check-stack function reset-check dplace check-floorplan scan-check early

@@ -2,12 +2,13 @@ include = ["signoff/celadon_fmt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
+build = "build"
 platform = "build/platform/asap7_7m"
 
 [files]
-synth = "build/synth/celadon_fmt.v"
-odb = "build/pnr/final.odb"
-gds = "build/pnr/final.gds"
+synth = "$build/synth/celadon_fmt.v"
+odb = "$build/be/final.odb"
+gds = "$build/be/final.gds"
 
 # Shape tables: the platform ships only an empty stub
 [[macro]]

@@ -207,7 +207,7 @@ proc clock_arrival {pin} {
 
 # Collect each clock buffer or gate that drives sinks
 # Sinks are flop and SRAM clock pins. The result maps a driver to its kind
-# (flops or macros) and the arrivals at its sinks, without derates.
+# (flops or macros), its sink pins and their arrivals, without derates.
 proc sink_groups {} {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -228,6 +228,7 @@ proc sink_groups {} {
       }
     }
     dict set groups $driver kind $kind
+    dict lappend groups $driver pins [$inst findITerm $pin_name]
     dict lappend groups $driver arrivals [clock_arrival [get_pins [$inst getName]/$pin_name]]
   }
   return $groups
@@ -238,7 +239,7 @@ proc sink_groups {} {
 # the tile writer about 60 ps ahead of the lanes. The target is the 98th
 # percentile of the flop groups' mean arrivals. A group whose mean lies
 # more than half the window below it gets buffers in front of its driver,
-# about 15 ps each at SS, unless the driver also feeds other clock cells.
+# about 15 ps each at SS.
 # An SRAM later than the target moves its buffer's input one tree level up,
 # since the shape tables must see the clock no later than the lane flops.
 set window 50.0
@@ -254,7 +255,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   dict for {driver group} [sink_groups] {
     set arrivals [dict get $group arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend means [list $mean $driver [dict get $group kind]]
+    lappend means [list $mean $driver [dict get $group kind] [dict get $group pins]]
     if {[dict get $group kind] eq "flops"} {
       lappend flop_means $mean
     }
@@ -264,7 +265,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set target [lindex $flop_means end-[expr {[llength $flop_means] / 50}]]
   set changes 0
   foreach entry $means {
-    lassign $entry mean driver kind
+    lassign $entry mean driver kind sink_pins
     set driver_inst [$block findInst $driver]
     set input_name [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
     set input [$driver_inst findITerm $input_name]
@@ -286,11 +287,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       continue
     }
 
-    # Delay an early group whose driver feeds nothing else
+    # Delay an early group
     set count [expr {int(($target - $window / 2 - $mean) / $buffer_delay + 0.5)}]
     if {$target - $mean <= $window / 2 || $count < 1} {
       continue
     }
+
+    # Split the sinks off a driver that also feeds other clock cells
+    # The tree builder hangs a few flops on upper tree buffers, and a delay
+    # in front of such a buffer would move its whole subtree.
     set other_loads 0
     foreach iterm [[[$driver_inst getFirstOutput] getNet] getITerms] {
       set load_master [[$iterm getInst] getMaster]
@@ -299,8 +304,28 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       }
     }
     if {$other_loads > 0} {
-      continue
+      set sum_x 0
+      set sum_y 0
+      set load_pins {}
+      foreach iterm $sink_pins {
+        lassign [pin_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      incr trimmed
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load_pins \
+        -location [list [expr {double($sum_x) / [llength $sink_pins] / $dbu}] [expr {double($sum_y) / [llength $sink_pins] / $dbu}]] \
+        -buffer_name clkdelay_$trimmed -net_name clknet_delay_$trimmed
+      incr changes
+      incr count -1
+      set driver_inst [[[lindex $sink_pins 0] getNet] getFirstDriverInst]
+      set driver [$driver_inst getName]
+      set input_name A
+      set input [$driver_inst findITerm A]
     }
+
+    # Chain the rest in front of the driver
     lassign [pin_centre $input] x y
     for {set step 0} {$step < $count} {incr step} {
       incr trimmed

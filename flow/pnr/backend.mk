@@ -1,0 +1,74 @@
+# Back end: clock tree, routing and hand-off views
+
+BE = $(BUILD)/be
+PYTHON_EXE ?= python3
+BE_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) RESULTS_DIR=$(abspath $(BE)) \
+  SDC_FILE=$(abspath $(SDC_FILE)) NETLIST=$(abspath $(NETLIST)) THREADS=$(THREADS)
+run_backend = env $(BE_ENV) openroad -no_init -exit -threads $(THREADS) -log $(BE)/$(1).log flow/pnr/$(1).tcl
+CORNER_NAMES = SS TT FF
+FUNC_SDC = flow/constraints/func.sdc
+
+.PHONY: backend cts cts_repair route detail_route finish gds liberty views check-backend
+
+backend: views check-backend
+
+# Start from the placed database
+$(BE)/7_dplace.odb: $(PNR)/7_dplace.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+cts: $(BE)/8_cts.odb
+$(BE)/cts.hash: $(BE)/7_dplace.odb flow/pnr/cts.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(BE)/8_cts.odb: $(BE)/cts.hash
+	$(call run_backend,cts)
+
+cts_repair: $(BE)/9_cts_repair.odb
+$(BE)/cts_repair.hash: $(BE)/8_cts.odb flow/pnr/cts_repair.tcl flow/pnr/corners.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(BE)/9_cts_repair.odb: $(BE)/cts_repair.hash
+	$(call run_backend,cts_repair)
+
+# Global routing with repair, then fill, writes 10_global_route.odb on
+# the way
+route: $(BE)/11_fill.odb
+$(BE)/route.hash: $(BE)/9_cts_repair.odb flow/pnr/route.tcl flow/pnr/corners.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(BE)/11_fill.odb: $(BE)/route.hash
+	$(call run_backend,route)
+
+detail_route: $(BE)/12_detail_route.odb
+$(BE)/detail_route.hash: $(BE)/11_fill.odb flow/pnr/detail_route.tcl FORCE
+	$(call stamp)
+$(BE)/12_detail_route.odb: $(BE)/detail_route.hash
+	$(call run_backend,detail_route)
+
+# Database, DEF, netlist, SDC, abstract and SPEF
+finish: $(BE)/final.odb
+$(BE)/finish.hash: $(BE)/12_detail_route.odb flow/pnr/finish.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(BE)/final.odb: $(BE)/finish.hash
+	$(call run_backend,finish)
+
+# GDS from the DEF and the platform's cell layouts
+gds: $(BE)/final.gds
+$(BE)/final.gds: $(BE)/final.odb flow/pnr/stream.py
+	env $(BE_ENV) $(PYTHON_EXE) flow/pnr/stream.py > $(BE)/stream.log 2>&1 || { tail $(BE)/stream.log; exit 1; }
+
+# Liberty views, one corner to a session
+liberty: $(foreach corner,$(CORNER_NAMES),$(BE)/celadon_fmt_$(corner).lib)
+$(BE)/celadon_fmt_%.lib: $(BE)/final.odb flow/pnr/timing_model.tcl $(FUNC_SDC)
+	env $(BE_ENV) CORNER=$* MODE_SDC=$(abspath $(FUNC_SDC)) \
+	  openroad -no_init -exit -threads $(THREADS) -log $(BE)/timing_model_$*.log flow/pnr/timing_model.tcl
+
+views: finish gds liberty
+
+# Project checks on the final layout
+SKEW_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SKEW_DB=$(BE)/final.odb
+check-backend: views
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(BE)/final.gds
+	$(foreach corner,$(CORNER_NAMES),env $(SKEW_ENV) SKEW_CORNER=$(corner) SKEW_SPEF=$(BE)/final_$(corner).spef \
+	  openroad -no_init -exit scripts/check_skew.tcl &&) true
+	env CHECK_DB=$(BE)/final.odb openroad -no_init -exit scripts/check_slvt.tcl
+	env CHECK_DB=$(BE)/final.odb openroad -no_init -exit scripts/check_utilization.tcl
+	tclsh scripts/idle_power.tcl -work $(abspath $(BE))/idle_power $(BE)/final.v $(BE)/final.odb $(BE)/final_TT.spef

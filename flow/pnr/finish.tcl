@@ -1,0 +1,65 @@
+# Final database and hand-off views
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $results/12_detail_route.odb
+
+# Read the flow constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Check the layout once more
+check_placement -verbose
+if {![design_is_routed]} {
+  error "Finish: nets are left unrouted"
+}
+
+# Write the database, the DEF and the netlist
+# Sign-off reads the database and DEF before any extraction, which drops
+# the router's patches. The netlist leaves out fill, decap and tap cells,
+# which have no function.
+write_db $results/final.odb
+write_def $results/final.def
+set physical_only {}
+foreach flavour {L R SL} {
+  foreach kind {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend physical_only ${kind}_ASAP7_75t_$flavour
+  }
+}
+write_verilog -remove_cells $physical_only $results/final.v
+write_sdc -no_timestamp $results/final.sdc
+
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers $results/final.lef
+
+# Give the cuts their resistance
+# The technology LEF has none, and the extraction rules hold none either.
+# Values in ohms per cut, from the platform's set_layer_rc.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Extract the parasitics
+# The platform ships one set of extraction rules, so every corner gets the
+# same SPEF under its own name.
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final_SS.spef
+file copy -force $results/final_SS.spef $results/final_TT.spef
+file copy -force $results/final_SS.spef $results/final_FF.spef
+
+# Report the area
+report_design_area
+set block [ord::get_db_block]
+set core_area [expr {[[$block getCoreArea] dx] * double([[$block getCoreArea] dy])}]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "Finish: core %.1f um2" [expr {$core_area / $dbu / $dbu}]]
+
+# Draw the routed layout
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $results/celadon_fmt_routed.png

@@ -1,0 +1,36 @@
+# Liberty view of one corner
+
+set corner $::env(CORNER)
+set results $::env(RESULTS_DIR)
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# Read one corner only
+# With several corners loaded, the fast view took the slow corner's
+# clock-to-output, which hides hold misses at the chip level.
+foreach vt {LVT RVT SLVT} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+read_liberty $library_dir/fakeram_256x128.lib
+read_liberty $library_dir/fakeram7_128x64.lib
+read_db $results/final.odb
+
+# Read the functional constraints and the extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+read_spef $results/final_$corner.spef
+
+# Report the corner's timing
+set reports $results/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/final_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/final_${corner}_hold.rpt
+puts "Timing model: $corner"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+write_timing_model -library_name celadon_fmt_$corner -cell_name celadon_fmt $results/celadon_fmt_$corner.lib
+puts "Timing model: wrote $results/celadon_fmt_$corner.lib"

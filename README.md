@@ -9,45 +9,54 @@ the output DMA as 4:2:2 v210 raster lines on a 512-bit AXI4-Stream. It is one
 flat block, `celadon_fmt`, on ASAP7's seven-metal stack (M1 to M7) at
 1.06 GHz (943 ps), with about 47,000 cells and ten SRAM macros.
 
-![Placed layout, run place_r2](runs/place_r2.png)
+![Routed layout, run route_r1](runs/route_r1.png)
 
-The picture is the placed design of run `place_r2`: the eight buffer macros
+The picture is the routed design of run `route_r1`: the eight buffer macros
 along the north edge as four bank pairs, the two shape tables in the lane
 array, the input stream on the west edge and the output stream on the east.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow
-through scan stitching and detailed placement are in place, and placed timing
-closes at SS. Clock tree, routing, GDS, IR drop, power and the full sign-off
-run are open. The RTL is not frozen yet, so the outline is still estimated.
+The block is **not signed off**. The RTL, testbench, constraints and the
+whole flow to GDS are in place, and one routed layout (run `route_r1`) has
+been through `signoff` in both modes at SS, TT and FF. That run ended in
+SIGNOFF FAIL with 25 checks passed (among them bench, gatesim, coverage,
+mutants, equivalence, RTL match, structure, crossings, placement, routing,
+power, DRC and LVS) and four failed: slack, electrical, IR drop and record.
+The misses stand in `signoff/pending` with their figures. The RTL is not
+frozen yet, so the outline is still the estimated one.
 
-Figures below come from commit `754fd40` (RTL and flow) with the runs named in
-the last column; `runs/README.md` lists every run.
+Figures come from commit `754fd40` for the RTL and placement, and from the
+runs named in the last column; `runs/README.md` lists every run. Run
+`route_r1` used a clock-tree script that was changed afterwards, so its
+database does not rebuild exactly from the committed scripts.
 
 | Target (statement of work) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock `clk` | 943 ps at SS, 5% OCV, 28 ps setup uncertainty | placed WNS +41.4 ps, TNS 0 (ideal clocks) | place_r2 | placed only |
-| Steering stage (stage 3) | about 510 ps of logic and wire | 564 ps after a 240 ps SRAM clock-to-output, slack +88 ps at ideal clocks | place_r2 | see note |
-| Hold at SS and FF | 8 ps uncertainty | not run (no clock tree yet) | | open |
-| Input stream | 380 ps in, 380 ps out on TREADY | constrained; met at placement | place_r2 | placed only |
-| Output stream | 470 ps out, 470 ps in on TREADY | constrained; met at placement | place_r2 | placed only |
-| Outline | 3:2 at 47% | 245.376 x 163.620 um, 47.3% after placement | place_r2 | estimated |
-| Layers | M1 to M7, no shape on M8, M9, V7, V8 | platform check passes; no GDS yet | stack | open |
-| SLVT share | at most 32% of cells | 27.7% at synthesis | synth_lanes32 | synthesis only |
-| Static IR drop | at most 3% per rail | not run | | open |
-| Clock skew | at most 80 ps | not run | | open |
-| Idle power | at most 15% of full load | not run | | open |
+| Setup, `clk` at SS, 5% OCV | 943 ps, slack at least 0 | -1.2 ps (1 endpoint); +41.4 ps placed | route_r1, place_r2 | open |
+| Hold at SS and FF | slack at least 0 | -0.7 ps at SS, -23.1 ps at FF | route_r1 | open |
+| Shift mode, `scan_clk` | 5 ns | setup +2.07 ns; hold as above | route_r1 | open |
+| Steering stage (stage 3) | about 510 ps of logic and wire | 564 ps after the 240 ps SRAM clock-to-output | place_r2 | see note |
+| Input stream | 380 ps in, 380 ps out on TREADY | met (sign-off sdc and slack on port paths) | route_r1 | met |
+| Output stream | 470 ps out, 470 ps in on TREADY | met | route_r1 | met |
+| Outline | 3:2 at 47% | 245.376 x 163.620 um, 48.8% routed | route_r1 | estimated |
+| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none above M7 in the GDS | route_r1 | met |
+| SLVT share | at most 32% of cells | 20.7% | route_r1 | met |
+| Static IR drop | at most 3% per rail | VDD 3.63%, VSS 3.76% | route_r1 | open |
+| Clock skew (flop and SRAM pins) | at most 80 ps | 161.6 ps at SS, 123.0 at TT, 100.5 at FF | route_r1 | open |
+| Idle power | at most 15% of full load | not measured | | open |
+| Slew, capacitance | Liberty limits | 141 pins over 320 ps at SS | route_r1 | open |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass | route_r1 | met |
 | Lanes | 24 to 32 | 32 | bench | met |
 | Sustained rate | at least lanes/32 blocks per cycle | 1000 blocks per 1000 cycles | bench | met |
 | Strip turnaround | at most 14 cycles | 12 | bench | met |
-| Cells | planned 50,000 (ceiling 100,000) | 47,190 at synthesis | synth_lanes32 | met |
-| Scan | 16 chains of equal length | 16 chains of 382 and 383 flops, shift simulation passes | place_r2 | placed only |
-| Bench, coverage, mutants | sign-off bars | 12 runs pass; 100% lines and branches; mutants 30 of 30 and 19 of 20 | function | met |
+| Cells | planned 50,000 (ceiling 100,000) | 47,190 synthesized (43,728 logic) | synth_lanes32 | met |
+| Scan | 16 chains of equal length | 16 chains of 382 and 383 flops, shift simulation passes on the routed netlist | route_r1 | met |
+| Bench, coverage, mutants, gate simulation | sign-off bars | 12 runs pass on RTL and netlists; 100% lines and branches; mutants 30 of 30 and 19 of 20 | route_r1 | met |
 
-The steering stage uses 54 ps more than the plan's estimate. Its slack at
-ideal clocks is +88 ps, so it holds while the shape tables are clocked no
-later than the lane flops and skew against it stays under that figure.
+The steering stage uses 54 ps more than the plan's estimate, and after the
+clock tree it misses setup by 1.2 ps. `runs/route_r1.rst` gives the cause of
+each miss and the next fix.
 
 ## Tools
 
@@ -77,6 +86,8 @@ scan shift simulation and `signoff run --early` on the placed database.
 | `make function` | `signoff` lock, design, bench, coverage, mutants |
 | `make reset-check`, `make scan-check`, `make check-floorplan` | project checks (see `doc/checks.rst`) |
 | `make early` | constraints and taps in every mode on the placed database |
+| `make backend` | clock tree, routing, fill, final views and GDS in `build/be` |
+| `make signoff` | the whole build, `signoff run` on the final layout, and the reset and scan checks |
 
 Each stage is redone only when the content of its inputs changes, and runs
 with a fixed thread count (`THREADS`, 4 by default).

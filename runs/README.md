@@ -9,3 +9,4 @@ A blank cell was not measured in that run.
 | synth_lanes32 | 238a9c9 | synthesis | +210.6 (no wires) | 0 | -13.7 (before repair) | | | 47,190 | 5,645 | [synth_lanes32.rst](synth_lanes32.rst) |
 | place_r1 | stage scripts before 30cd680 | detailed placement | -3.5 | -28.1 | | 0 | | | | [place_scan_enable.rst](place_scan_enable.rst) |
 | place_r2 | 754fd40 | detailed placement | +41.4 | 0 | | 0 | | 46,423 placed | 6,215 | [place_r2.rst](place_r2.rst) |
+| route_r1 | 21960d2 with an earlier cts.tcl | sign-off | -1.2 | -1.2 | -23.1 (FF) | 0 | 0 router markers, DRC pass | 52,813 placed | 6,628 | [route_r1.rst](route_r1.rst) |
