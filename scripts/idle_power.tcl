@@ -20,8 +20,11 @@ while {[llength $arguments] > 0} {
       set arguments [lassign $arguments work_dir]
       set work_dir [file normalize $work_dir]
     }
+    -limit {
+      set arguments [lassign $arguments limit_pct]
+    }
     -* {
-      fail "unknown option $argument (usage: idle_power.tcl ?-work DIR? NETLIST ODB SPEF)"
+      fail "unknown option $argument (usage: idle_power.tcl ?-work DIR? ?-limit PCT? NETLIST ODB SPEF)"
     }
     default {
       lappend files [file normalize $argument]
@@ -29,7 +32,7 @@ while {[llength $arguments] > 0} {
   }
 }
 if {[llength $files] != 3} {
-  fail "usage: idle_power.tcl ?-work DIR? NETLIST ODB SPEF"
+  fail "usage: idle_power.tcl ?-work DIR? ?-limit PCT? NETLIST ODB SPEF"
 }
 lassign $files netlist database spef
 

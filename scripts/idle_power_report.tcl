@@ -16,10 +16,14 @@ source $::env(IDLE_SDC)
 read_spef $::env(IDLE_SPEF)
 
 # Find the standard-cell power of one window
-# Macros are left out, since their views carry no power.
+# Macros are left out, since the limit concerns standard cells.
 proc window_power {test vcd} {
   read_vcd -scope power_dump/bench/dut $vcd
-  set report [report_power -digits 6]
+  set report_file [file rootname $vcd].power.rpt
+  report_power -digits 6 > $report_file
+  set stream [open $report_file]
+  set report [read $stream]
+  close $stream
   set total ""
   set macro 0.0
   foreach line [split $report "\n"] {

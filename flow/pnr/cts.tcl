@@ -24,37 +24,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Keep new cells to the platform's choice
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
-# Join the leaf gates' test enables to scan_en
-# Synthesis ties SE of its ICGx1 gates low, and a gated flop then shifts
-# only while its functional enable happens to be high. Every gate whose SE
-# still sits on a tie cell moves to the net that feeds the root gates' SE.
-set enable_net [[[$block findInst u_gate_front/u_icg] findITerm SE] getNet]
-set joined 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set enable [$inst findITerm SE]
-  set tie_net [$enable getNet]
-  set tie ""
-  foreach iterm [$tie_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-      set tie [$iterm getInst]
-    }
-  }
-  if {$tie eq ""} {
-    continue
-  }
-  $enable disconnect
-  $enable connect $enable_net
-  if {[$tie_net getITermCount] == 1 && [$tie_net getBTermCount] == 0} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
-  }
-  incr joined
-}
-puts "CTS: joined $joined clock gate test enables to [$enable_net getName]"
-
 # Take the SRAMs off the tree
 # The tree builder gives macros a tree of their own, which clocks them far
 # from the flops, and its latency balancing then delays the half gates that

@@ -36,15 +36,17 @@ if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt]
 puts "Route: global routing has no overflow"
 
 # Repair timing on the global routes
-# Setup at SS fell from +9 to -38 ps between the placement estimate and
-# the global routes, and hold at SS from +3 to -19 ps. Hold at FF then
-# lost another 20 ps from these routes to the extracted layout, so hold is
-# repaired here with a 25 ps margin.
+# Setup fell from +7 to -10 ps between the placement estimate and the
+# global routes, and hold from -2 to -26 ps. Hold at FF then lost another
+# 20 ps from these routes to the extracted layout, so hold is repaired
+# here with a 25 ps margin. The scan enable trees came out at
+# 0.38 ns of slew against the cells' 0.32 ns once extracted, so slew keeps
+# a 30% margin.
 estimate_parasitics -global_routing
 puts "Route: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 25 -max_buffer_percent 20

@@ -9,54 +9,54 @@ the output DMA as 4:2:2 v210 raster lines on a 512-bit AXI4-Stream. It is one
 flat block, `celadon_fmt`, on ASAP7's seven-metal stack (M1 to M7) at
 1.06 GHz (943 ps), with about 47,000 cells and ten SRAM macros.
 
-![Routed layout, run route_r1](runs/route_r1.png)
+![Routed layout, run route_r2](runs/route_r2.png)
 
-The picture is the routed design of run `route_r1`: the eight buffer macros
+The picture is the routed design of run `route_r2`: the eight buffer macros
 along the north edge as four bank pairs, the two shape tables in the lane
 array, the input stream on the west edge and the output stream on the east.
 
 ## Status
 
 The block is **not signed off**. The RTL, testbench, constraints and the
-whole flow to GDS are in place, and one routed layout (run `route_r1`) has
-been through `signoff` in both modes at SS, TT and FF. That run ended in
-SIGNOFF FAIL with 25 checks passed (among them bench, gatesim, coverage,
-mutants, equivalence, RTL match, structure, crossings, placement, routing,
-power, DRC and LVS) and four failed: slack, electrical, IR drop and record.
-The misses stand in `signoff/pending` with their figures. The RTL is not
-frozen yet, so the outline is still the estimated one.
+whole flow to GDS are in place. The second routed layout (run `route_r2`)
+passes every timing, electrical and layout check of `signoff` in both modes
+at SS, TT and FF, DRC and LVS included, and the project's own skew, SLVT,
+idle-power, GDS-layer and scan checks. Static IR drop misses 3% on both
+rails, and `runs/signoff.csv` is not recorded yet. Both stand in
+`signoff/pending`. The RTL is not frozen yet, so the outline is still the
+estimated one.
 
 Figures come from commit `754fd40` for the RTL and placement, and from the
-runs named in the last column; `runs/README.md` lists every run. Run
-`route_r1` used a clock-tree script that was changed afterwards, so its
-database does not rebuild exactly from the committed scripts.
+runs named in the last column; `runs/README.md` lists every run and its
+scripts. Three SPEF names share one extraction, because the platform has a
+single rule set, so the slow and fast corners differ only in their Liberty.
 
 | Target (statement of work) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, `clk` at SS, 5% OCV | 943 ps, slack at least 0 | -1.2 ps (1 endpoint); +41.4 ps placed | route_r1, place_r2 | open |
-| Hold at SS and FF | slack at least 0 | -0.7 ps at SS, -23.1 ps at FF | route_r1 | open |
-| Shift mode, `scan_clk` | 5 ns | setup +2.07 ns; hold as above | route_r1 | open |
+| Setup, `clk` at SS, 5% OCV | 943 ps, slack at least 0 | +1.5 ps | route_r2 | met |
+| Hold at SS and FF | slack at least 0 | +30.0 ps at SS, +2.3 ps at FF | route_r2 | met |
+| Shift mode, `scan_clk` | 5 ns | setup and hold met | route_r2 | met |
 | Steering stage (stage 3) | about 510 ps of logic and wire | 564 ps after the 240 ps SRAM clock-to-output | place_r2 | see note |
-| Input stream | 380 ps in, 380 ps out on TREADY | met (sign-off sdc and slack on port paths) | route_r1 | met |
-| Output stream | 470 ps out, 470 ps in on TREADY | met | route_r1 | met |
-| Outline | 3:2 at 47% | 245.376 x 163.620 um, 48.8% routed | route_r1 | estimated |
-| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none above M7 in the GDS | route_r1 | met |
-| SLVT share | at most 32% of cells | 20.7% | route_r1 | met |
-| Static IR drop | at most 3% per rail | VDD 3.63%, VSS 3.76% | route_r1 | open |
-| Clock skew (flop and SRAM pins) | at most 80 ps | 161.6 ps at SS, 123.0 at TT, 100.5 at FF | route_r1 | open |
-| Idle power | at most 15% of full load | not measured | | open |
-| Slew, capacitance | Liberty limits | 141 pins over 320 ps at SS | route_r1 | open |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass | route_r1 | met |
+| Input stream | 380 ps in, 380 ps out on TREADY | met; port-register skew 41.3 ps against 47.2 | route_r2 | met |
+| Output stream | 470 ps out, 470 ps in on TREADY | met | route_r2 | met |
+| Outline | 3:2 at 47% | 245.376 x 163.620 um; 47.3% placed, 50.4% routed with 11,724 hold buffers | route_r2 | estimated |
+| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none above M7 in the GDS | route_r2 | met |
+| SLVT share | at most 32% of cells | 17.8% | route_r2 | met |
+| Static IR drop | at most 3% per rail | VDD 3.67%, VSS 3.85% | route_r2 | open |
+| Clock skew (flop and SRAM pins) | at most 80 ps | 74.3 ps at SS, 49.3 at TT, 41.1 at FF | route_r2 | met |
+| Idle power | at most 15% of full load | 3.6% (1.378 of 38.057 mW, standard cells) | route_r2 | met |
+| Slew, capacitance | Liberty limits | none over; worst 283 ps against 320 | route_r2 | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass | route_r2 | met |
 | Lanes | 24 to 32 | 32 | bench | met |
 | Sustained rate | at least lanes/32 blocks per cycle | 1000 blocks per 1000 cycles | bench | met |
 | Strip turnaround | at most 14 cycles | 12 | bench | met |
 | Cells | planned 50,000 (ceiling 100,000) | 47,190 synthesized (43,728 logic) | synth_lanes32 | met |
-| Scan | 16 chains of equal length | 16 chains of 382 and 383 flops, shift simulation passes on the routed netlist | route_r1 | met |
-| Bench, coverage, mutants, gate simulation | sign-off bars | 12 runs pass on RTL and netlists; 100% lines and branches; mutants 30 of 30 and 19 of 20 | route_r1 | met |
+| Scan | 16 chains of equal length | 16 chains of 382 and 383 flops, shift simulation passes on the routed netlist | route_r2 | met |
+| Bench, coverage, mutants, gate simulation | sign-off bars | 12 runs pass on RTL and netlists; 100% lines and branches; mutants 30 of 30 and 19 of 20 | route_r2 | met |
 
-The steering stage uses 54 ps more than the plan's estimate, and after the
-clock tree it misses setup by 1.2 ps. `runs/route_r1.rst` gives the cause of
-each miss and the next fix.
+The steering stage uses 54 ps more than the plan's estimate and meets setup
+by 1.5 ps after the clock tree. `runs/route_r1.rst` and `runs/route_r2.rst`
+give the cause of each miss and its fix.
 
 ## Tools
 

@@ -10,3 +10,4 @@ A blank cell was not measured in that run.
 | place_r1 | stage scripts before 30cd680 | detailed placement | -3.5 | -28.1 | | 0 | | | | [place_scan_enable.rst](place_scan_enable.rst) |
 | place_r2 | 754fd40 | detailed placement | +41.4 | 0 | | 0 | | 46,423 placed | 6,215 | [place_r2.rst](place_r2.rst) |
 | route_r1 | 21960d2 with an earlier cts.tcl | sign-off | -1.2 | -1.2 | -23.1 (FF) | 0 | 0 router markers, DRC pass | 52,813 placed | 6,628 | [route_r1.rst](route_r1.rst) |
+| route_r2 | scripts of 919f3b4 plus the uncommitted clock-tree trim and repair margins, committed next | sign-off | +1.5 | 0 | +2.3 (FF) | 0 | 0 router markers, DRC pass | 61,174 placed | 7,254 | [route_r2.rst](route_r2.rst) |
