@@ -62,3 +62,14 @@ rcx = "$platform/rcx_patterns.rules"
 what = "unread_input"
 names = ["s_axis_tlast"]
 reason = "strip boundaries follow from the block count, so the input stream's TLAST is not used"
+
+# Outline fixed at RTL freeze: a 3:2 die at 47% utilization
+[[goal]]
+figure = "die_width_um"
+min = 245.37
+max = 245.38
+
+[[goal]]
+figure = "die_height_um"
+min = 163.61
+max = 163.63

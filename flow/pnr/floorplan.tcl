@@ -46,17 +46,16 @@ foreach inst [$block getInsts] {
 puts [format "Floorplan: %.1f um2 of cells, %d flops adding %.1f um2 of scan, %.1f um2 of macros" \
   $cell_area $flop_count $scan_allowance $macro_area]
 
-# Size a 3:2 outline at 47% utilization
-# The core keeps a 2.16 um margin on every side, and the die height h solves
-# (1.5 h - 2 margin)(h - 2 margin) = core area. The core height is then
-# rounded to whole rows and the width to 0.108 um, the common grid of the
-# sites and the M1 tracks.
-set utilization 0.47
+# Fixed outline
+# The outline was fixed at RTL freeze. It was sized then as a 3:2 die at 47%
+# utilization from this netlist's cell area, the scan allowance and the
+# macros: 6,092.0 um2 of cells with scan and 11,958.1 um2 of macros over a
+# core of 241.056 x 159.300 um (47.0%). The core keeps a 2.16 um margin on
+# every side, its height is whole rows and its width is on the 0.108 um grid
+# of the sites and the M1 tracks.
 set margin 2.16
-set core_target [expr {($cell_area + $scan_allowance + $macro_area) / $utilization}]
-set die_height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_target))) / 3.0}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / 0.27) * 0.27}]
-set core_width [expr {round($core_target / $core_height / 0.108) * 0.108}]
+set core_width 241.056
+set core_height 159.300
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
