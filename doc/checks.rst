@@ -119,3 +119,35 @@ concatenations.
 
 The RTL run takes about 1 s. The gate-level run on the placed netlist takes
 about 50 s.
+
+Layout checks
+-------------
+
+Six scripts hold the layout to the targets that the sign-off command does not
+measure. ``make check-floorplan`` runs the first on the placed database in
+CI, and ``make check-backend`` runs the others on the final layout as part of
+``make signoff``. Each prints its figures and ends with a ``PASS`` or
+``FAIL`` line, and exits with 0 only on a pass.
+
+===================================  ==============================================  ===============================================
+Script                               Measures                                        Pass when
+===================================  ==============================================  ===============================================
+``scripts/check_floorplan.tcl``      outline, macro places and orientations, pin     every item holds, and the supply takes at most
+                                     edges, keep-outs, scan chains and enables,      15% of M6 tracks and 20% of M7 tracks
+                                     routing layers, supply straps on M6 and M7
+``scripts/check_skew.tcl``           rising arrival of ``clk`` at every flop and     the spread is at most 80 ps, and each shape
+                                     SRAM clock pin without derates, one corner a    table is clocked no later than the earliest
+                                     session, with the corner's SPEF                 lane flop
+``scripts/check_slvt.tcl``           SLVT cells among all standard cells             at most 32%
+``scripts/check_utilization.tcl``    cells and macros over the core, without fill,   between 46% and 51%, the frozen 47% plus the
+                                     decap and taps                                  clock tree and repair buffers
+``scripts/check_gds_layers.py``      shapes on every GDS layer                       none on V7, M8, V8, M9, V9 or the pad layer
+``scripts/idle_power.tcl``           standard-cell power of an idle window against   at most 15%
+                                     the workload's, from Verilator activity
+===================================  ==============================================  ===============================================
+
+A strap takes every track whose centre lies within half the strap's width
+plus one pitch of its centre line, since the next track is lost to the wide
+wire's spacing. The share is the taken track length over all track length
+across the core.
+

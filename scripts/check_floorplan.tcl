@@ -399,5 +399,80 @@ check routing_layers {
     "[llength $settings] layer settings in flow/pnr, [llength $bad_settings] above M7 [join $bad_settings]"
 }
 
+# Measure the supply's share of a layer's tracks over the core
+# A strap takes every track whose centre lies within half its width plus
+# one pitch of the strap's centre line, so the track beside it is lost to
+# spacing. A track's length under several straps counts once.
+proc supply_share {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set core [$block getCoreArea]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$horizontal} {
+          lappend straps [list [expr {([$box yMin] + [$box yMax]) / 2.0}] [expr {[$box getDY] / 2.0 + $pitch}] [$box xMin] [$box xMax]]
+        } else {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {[$box getDX] / 2.0 + $pitch}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    error "no supply straps on $layer_name"
+  }
+  if {$horizontal} {
+    set low [$core yMin]
+    set high [$core yMax]
+    set start [$core xMin]
+    set end [$core xMax]
+  } else {
+    set low [$core xMin]
+    set high [$core xMax]
+    set start [$core yMin]
+    set end [$core yMax]
+  }
+  set taken 0.0
+  set total 0.0
+  foreach track $tracks {
+    if {$track < $low || $track > $high} {
+      continue
+    }
+    set total [expr {$total + $end - $start}]
+    set spans {}
+    foreach strap $straps {
+      lassign $strap centre reach span_start span_end
+      if {abs($track - $centre) <= $reach} {
+        lappend spans [list [expr {max($span_start, $start)}] [expr {min($span_end, $end)}]]
+      }
+    }
+    set reached $start
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span span_start span_end
+      set span_start [expr {max($span_start, $reached)}]
+      if {$span_end > $span_start} {
+        set taken [expr {$taken + $span_end - $span_start}]
+        set reached $span_end
+      }
+    }
+  }
+  return [expr {100.0 * $taken / $total}]
+}
+
+check supply_tracks {
+  foreach {layer_name limit} {M6 15.0 M7 20.0} {
+    set share [supply_share $layer_name]
+    verdict [expr {$share <= $limit}] supply_$layer_name [format "supply takes %.1f%% of %s tracks (at most %.0f%%)" $share $layer_name $limit]
+  }
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
