@@ -395,7 +395,10 @@ A gate is open in the cycle before work reaches its unit. The distributed
 reset is ORed into every enable, so that each gated flop sees the synchronous
 reset. The input register and the ``s_axis_tready`` flop stay on the ungated
 clock, so the first block after idle is never lost. The shape tables' clock
-pins hang on the front end's branch. Leaf gates from register enables come
+pins hang on the front end's branch, fed from as high in that branch as a
+buffer allows. The tree step then delays any lane flop group that the clock
+reaches less than 10 ps after the tables, because the steering stage's budget
+takes the tables as clocked no later than every lane flop. Leaf gates from register enables come
 from Yosys's ``clockgate`` pass at synthesis. Every clock gate and the clock
 mux stand behind wrappers (``fmt_clock_gate``, ``fmt_clock_mux``), as do the
 SRAMs (``fmt_sram_128x64``, ``fmt_sram_256x128``).
@@ -409,8 +412,10 @@ um2 and ``2 x 16.72 x 21.6 = 722`` um2, 11,958 um2 together. With about
 6,500 um2 of cells the core is ``18,458 / 0.47 = 39,270`` um2, about 243 x
 162 um. The floorplan stage measures the synthesized cell area (5,645 um2 at
 32 lanes) and adds the scan flops' extra area (447 um2), which gives a core
-of 241.056 x 159.300 um inside a die of 245.376 x 163.620 um. The outline is
-fixed at RTL freeze from the measured cell area.
+of 241.056 x 159.300 um inside a die of 245.376 x 163.620 um (40,148 um2),
+at 47.0%. This outline was fixed at RTL freeze, and the floorplan stage now
+sets it directly. The sign-off configuration holds the die's width and
+height as goals.
 
 Data flows west to east. The input stream enters on the west edge, the
 output stream leaves on the east edge, and clocks, reset and scan are on the
@@ -435,13 +440,28 @@ Power grid
 
 The grid uses M1 and M2 followpins, M5 straps, and M6 and M7 straps that the
 512-bit bus and the macro routing also need. Power takes at most 15% of M6
-tracks and 20% of M7 tracks. Macros connect on their M4 pins through M5
-straps. The block's power pins are its M7 straps. For IR analysis each rail
-is fed from a bump lattice of 50 um pitch anchored at the die's south-west
-corner: VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50i, 50j) um,
-each entering at the nearest M7 strap of its net. Macro power for IR is 3 mW
-per 256 x 128 macro and 1 mW per 128 x 64 macro, since their abstracts carry
-no power data.
+tracks and 20% of M7 tracks.
+
+======  ==============  ==============  ==============================
+Layer   Width (um)      Pitch (um)      Share of tracks
+======  ==============  ==============  ==============================
+M5      0.216           2.7             no limit
+M6      0.288           5.76            14.4% (limit 15%)
+M7      0.544           7.68            17.5% (limit 20%)
+======  ==============  ==============  ==============================
+
+M6 and M7 are at their widest strap widths and close to their share limits,
+so the M5 straps carry the rest of the grid's strength. Macros connect on
+their M4 pins through M5 straps of 0.216 um at a 1.35 um pitch over each
+macro. The block's power pins are its M7 straps.
+
+For IR analysis each rail is fed from a bump lattice of 50 um pitch anchored
+at the die's south-west corner: VDD bumps at (25 + 50i, 25 + 50j) um and VSS
+bumps at (50i, 50j) um. Each bump enters the nearest M7 strap of its net, at
+that strap's crossing with the M6 strap of the net nearest to the bump,
+which is at most 3 um away and under the bump's pad. Macro power for IR is
+3 mW per 256 x 128 macro and 1 mW per 128 x 64 macro, since their abstracts
+carry no power data.
 
 Budgets
 -------

@@ -130,6 +130,31 @@ foreach pin $sinks {
 if {$unclocked > 0} {
   fail "$unclocked sinks have no clock arrival"
 }
+# Compare the shape tables with the lane flops
+# The steering stage's budget takes the shape tables as clocked no later
+# than every lane flop.
+set lane_earliest ""
+set table_latest ""
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  if {[string match u_lanes/* $name]} {
+    set arrival [clock_arrival $pin]
+    if {$lane_earliest eq "" || $arrival < $lane_earliest} {
+      set lane_earliest $arrival
+    }
+  } elseif {[string match u_front/u_shape_*/u_macro/clk $name]} {
+    set arrival [clock_arrival $pin]
+    puts [format "Skew: shape table %s at %.1f ps" $name $arrival]
+    if {$table_latest eq "" || $arrival > $table_latest} {
+      set table_latest $arrival
+    }
+  }
+}
+if {$lane_earliest eq "" || $table_latest eq ""} {
+  fail "found no lane flops or no shape tables"
+}
+puts [format "Skew: earliest lane flop at %.1f ps" $lane_earliest]
+
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 puts [format "Skew: %d flop and %d SRAM clock pins" $flop_count $macro_count]
 puts [format "Skew: earliest %.1f ps at %s" {*}$earliest]
@@ -137,5 +162,10 @@ puts [format "Skew: latest   %.1f ps at %s" {*}$latest]
 if {$skew > $limit} {
   fail [format "skew %.1f ps at %s exceeds %.0f ps" $skew $corner $limit]
 }
-puts [format "PASS: skew %.1f ps at %s, limit %.0f ps" $skew $corner $limit]
+if {$table_latest > $lane_earliest} {
+  fail [format "a shape table is clocked %.1f ps after the earliest lane flop at %s" \
+    [expr {$table_latest - $lane_earliest}] $corner]
+}
+puts [format "PASS: skew %.1f ps at %s, limit %.0f ps, shape tables %.1f ps ahead of the lanes" \
+  $skew $corner $limit [expr {$lane_earliest - $table_latest}]]
 exit 0

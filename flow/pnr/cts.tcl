@@ -77,8 +77,7 @@ proc clock_buffer {name master_name input_net output_net x y} {
 
 # Hang each shape table beside a leaf of its branch
 # A leaf buffer drives flops. The table gets a buffer of the leaf's own
-# master at its clock pin, fed from the leaf's input, so that it sees the
-# clock with the lane flops and not after them.
+# master at its clock pin, fed from higher up the same branch.
 foreach entry $shape_tables {
   lassign $entry macro branch_net
   lassign [pin_centre [$macro findITerm clk]] pin_x pin_y
@@ -112,12 +111,30 @@ foreach entry $shape_tables {
   if {$best_leaf eq ""} {
     error "CTS: no leaf buffer found below [$branch_net getName] for [$macro getName]"
   }
+
+  # Raise the table's input up the branch
+  # The input climbs while the net above is driven by a buffer. A long wire
+  # on the gate's own output would slow the whole branch.
+  set feed_net [[$best_leaf findITerm A] getNet]
+  while {1} {
+    set upper [$feed_net getFirstDriverInst]
+    if {![string match BUF* [[$upper getMaster] getName]]} {
+      break
+    }
+    set above [[$upper findITerm A] getNet]
+    if {![string match BUF* [[[$above getFirstDriverInst] getMaster] getName]]} {
+      break
+    }
+    set feed_net $above
+  }
+
   set name [string map {/ _} [$macro getName]]
   set clock_net [odb::dbNet_create $block clknet_$name]
   $clock_net setSigType CLOCK
-  clock_buffer clkbuf_$name [[$best_leaf getMaster] getName] [[$best_leaf findITerm A] getNet] $clock_net $pin_x $pin_y
+  clock_buffer clkbuf_$name [[$best_leaf getMaster] getName] $feed_net $clock_net $pin_x $pin_y
   [$macro findITerm clk] connect $clock_net
-  puts [format "CTS: %s beside %s, %.1f um away" [$macro getName] [$best_leaf getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "CTS: %s beside %s, %.1f um away, fed from %s" [$macro getName] [$best_leaf getName] \
+    [expr {double($best_distance) / $dbu}] [$feed_net getName]]
 }
 
 # Drive each half of the tile-row buffer
@@ -203,14 +220,33 @@ proc sink_groups {} {
   return $groups
 }
 
+# Find the earliest lane flop arrival
+proc lane_earliest {} {
+  set earliest ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_lanes/* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+      set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    error "CTS: no lane flops found"
+  }
+  return $earliest
+}
+
 # Trim the skew
 # The tree builder balances the gated branches only on average, and left
 # the tile writer about 60 ps ahead of the lanes. The target is the 98th
 # percentile of the flop groups' mean arrivals. A group whose mean lies
 # more than half the window below it gets buffers in front of its driver,
 # about 15 ps each at SS.
-# An SRAM later than the target moves its buffer's input one tree level up,
-# since the shape tables must see the clock no later than the lane flops.
+# A buffer macro later than the target moves its buffer's input one tree
+# level up. A lane group that starts less than 10 ps after the latest shape
+# table is delayed too, since the steering stage's budget takes the tables
+# as clocked no later than every lane flop.
 set window 50.0
 set buffer_delay 15.0
 set trimmed 0
@@ -221,10 +257,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   report_worst_slack -max -digits 1
   set means {}
   set flop_means {}
+  set table_latest 0.0
   dict for {driver group} [sink_groups] {
     set arrivals [dict get $group arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend means [list $mean $driver [dict get $group kind] [dict get $group pins]]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    lappend means [list $mean $driver [dict get $group kind] [dict get $group pins] $earliest]
+    if {[string match fakeram7_* [[[[lindex [dict get $group pins] 0] getInst] getMaster] getName]]} {
+      set table_latest [expr {max($table_latest, $mean)}]
+    }
     if {[dict get $group kind] eq "flops"} {
       lappend flop_means $mean
     }
@@ -232,14 +273,20 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set means [lsort -real -index 0 $means]
   set flop_means [lsort -real $flop_means]
   set target [lindex $flop_means end-[expr {[llength $flop_means] / 50}]]
+  set lane_earliest [lane_earliest]
   set changes 0
   foreach entry $means {
-    lassign $entry mean driver kind sink_pins
+    lassign $entry mean driver kind sink_pins earliest
     set driver_inst [$block findInst $driver]
     set input_name [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
     set input [$driver_inst findITerm $input_name]
 
-    # Move a late SRAM up the tree
+    # Leave the shape tables where they were raised
+    if {$kind eq "macros" && [[[[lindex $sink_pins 0] getInst] getMaster] getName] eq "fakeram7_128x64"} {
+      continue
+    }
+
+    # Move a late buffer macro up the tree
     # The move stops below a gate, since a long wire added to a gate's
     # output slows its whole branch.
     if {$kind eq "macros" && $mean > $target} {
@@ -258,7 +305,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
     # Delay an early group
     set count [expr {int(($target - $window / 2 - $mean) / $buffer_delay + 0.5)}]
-    if {$target - $mean <= $window / 2 || $count < 1} {
+    if {$target - $mean <= $window / 2} {
+      set count 0
+    }
+    if {[string match u_lanes/* [[[lindex $sink_pins 0] getInst] getName]] && $earliest < $table_latest + 10.0} {
+      set count [expr {max($count, int(ceil(($table_latest + 10.0 - $earliest) / $buffer_delay)))}]
+    }
+    if {$count < 1} {
       continue
     }
 
@@ -304,8 +357,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       incr changes
     }
   }
-  puts [format "CTS: pass %d, target %.1f ps, groups from %.1f to %.1f ps, %d changes" \
-    $pass $target [lindex $means 0 0] [lindex $means end 0] $changes]
+  puts [format "CTS: pass %d, target %.1f ps, groups from %.1f to %.1f ps, shape tables %.1f ps, earliest lane flop %.1f ps, %d changes" \
+    $pass $target [lindex $means 0 0] [lindex $means end 0] $table_latest $lane_earliest $changes]
   detailed_placement
   if {$changes == 0} {
     break
