@@ -159,10 +159,13 @@ early: $(PNR)/7_dplace.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/7_dplace.odb -j $(THREADS)
 
 # Full sign-off of the final layout, then the project's own checks
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# Every part runs even when an earlier one fails, and the target fails if
+# any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS =
 signoff: backend
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) --no-print-directory check-backend || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff_full || status=1; \
 	tclsh tests/reset/run_reset_xcheck.tcl -work $(abspath $(BUILD))/reset_check || status=1; \
 	env DATABASE=$(BE)/final.odb NETLIST_OUT=$(BE)/scan_netlist.v \
 	  openroad -no_init -exit -log $(BE)/scan_netlist.log flow/pnr/write_netlist.tcl || status=1; \

@@ -10,7 +10,7 @@ FUNC_SDC = flow/constraints/func.sdc
 
 .PHONY: backend cts cts_repair route detail_route finish gds liberty views check-backend
 
-backend: views check-backend
+backend: views
 
 # Start from the placed database
 $(BE)/7_dplace.odb: $(PNR)/7_dplace.odb
@@ -64,11 +64,15 @@ $(BE)/celadon_fmt_%.lib: $(BE)/final.odb flow/pnr/timing_model.tcl $(FUNC_SDC)
 views: finish gds liberty
 
 # Project checks on the final layout
+# Every check runs even when an earlier one fails, and the target fails if
+# any did.
 SKEW_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SKEW_DB=$(BE)/final.odb
 check-backend: views
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(BE)/final.gds
+	status=0; \
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(BE)/final.gds || status=1; \
 	$(foreach corner,$(CORNER_NAMES),env $(SKEW_ENV) SKEW_CORNER=$(corner) SKEW_SPEF=$(BE)/final_$(corner).spef \
-	  openroad -no_init -exit scripts/check_skew.tcl &&) true
-	env CHECK_DB=$(BE)/final.odb openroad -no_init -exit scripts/check_slvt.tcl
-	env CHECK_DB=$(BE)/final.odb openroad -no_init -exit scripts/check_utilization.tcl
-	tclsh scripts/idle_power.tcl -work $(abspath $(BE))/idle_power $(BE)/final.v $(BE)/final.odb $(BE)/final_TT.spef
+	  openroad -no_init -exit scripts/check_skew.tcl || status=1;) \
+	env CHECK_DB=$(BE)/final.odb openroad -no_init -exit scripts/check_slvt.tcl || status=1; \
+	env CHECK_DB=$(BE)/final.odb openroad -no_init -exit scripts/check_utilization.tcl || status=1; \
+	tclsh scripts/idle_power.tcl -work $(abspath $(BE))/idle_power $(BE)/final.v $(BE)/final.odb $(BE)/final_TT.spef || status=1; \
+	exit $$status
