@@ -17,8 +17,18 @@ read_liberty $library_dir/fakeram7_128x64.lib
 read_db $results/final.odb
 
 # Read the functional constraints and the extracted wires
+# The inputs' driving cell is left out, since write_timing_model would add
+# its delay to every arc from an input, the clock's included, and the chip
+# level drives the ports with its own cells.
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+set stream [open $::env(MODE_SDC)]
+set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $stream] {}]
+close $stream
+set view_sdc $results/timing_model_$corner.sdc
+set stream [open $view_sdc w]
+puts $stream $constraints
+close $stream
+read_sdc $view_sdc
 read_spef $results/final_$corner.spef
 
 # Report the corner's timing
