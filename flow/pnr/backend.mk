@@ -8,7 +8,7 @@ run_backend = env $(BE_ENV) openroad -no_init -exit -threads $(THREADS) -log $(B
 CORNER_NAMES = SS TT FF
 FUNC_SDC = flow/constraints/func.sdc
 
-.PHONY: backend cts cts_repair route detail_route finish gds liberty views check-backend
+.PHONY: backend cts cts_repair route detail_route eco finish gds liberty views check-backend
 
 backend: views
 
@@ -43,9 +43,16 @@ $(BE)/detail_route.hash: $(BE)/11_fill.odb flow/pnr/detail_route.tcl FORCE
 $(BE)/12_detail_route.odb: $(BE)/detail_route.hash
 	$(call run_backend,detail_route)
 
+# Timing ECO on the routed database
+eco: $(BE)/13_eco.odb
+$(BE)/eco.hash: $(BE)/12_detail_route.odb flow/pnr/eco.tcl flow/pnr/corners.tcl $(PNR_COMMON) FORCE
+	$(call stamp)
+$(BE)/13_eco.odb: $(BE)/eco.hash
+	$(call run_backend,eco)
+
 # Database, DEF, netlist, SDC, abstract and SPEF
 finish: $(BE)/final.odb
-$(BE)/finish.hash: $(BE)/12_detail_route.odb flow/pnr/finish.tcl $(PNR_COMMON) FORCE
+$(BE)/finish.hash: $(BE)/13_eco.odb flow/pnr/finish.tcl $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/final.odb: $(BE)/finish.hash
 	$(call run_backend,finish)
