@@ -179,9 +179,9 @@ Checks in every run
        at most 14 cycles, and the beats of a strip leave one per cycle, while
        the DMA has not stalled.
      - Turnaround
-   * - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle after
-       ``E0`` until the cycle after ``E1 + 3``, and ``s_axis_tready`` is high
-       in that cycle.
+   * - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser`` and
+       ``m_axis_tlast`` are low from the cycle after ``E0`` until the cycle
+       after ``E1 + 3``, and ``s_axis_tready`` is high in that cycle.
      - Reset
 
 The bench offers random data and ``s_axis_tuser`` while ``s_axis_tvalid`` is
@@ -242,12 +242,14 @@ Runs
      - Where requests meet
      - 10, 13
    * - ``+test=reset +seed=1``, ``+seed=2`` and ``+seed=3``
-     - Five segments, each a case played from reset with the shapes loaded
+     - Seven segments, each a case played from reset with the shapes loaded
        again: a one-cycle reset at a random cycle in mixed traffic, a reset
        of one to four cycles late in the config case (after a geometry
        command), mixed played to the end with a one-cycle reset in the idle
        time after it, a reset that lands on the first acceptance after the
-       previous one, and a last case played to the end. Transfers are offered
+       previous one, a reset of one to three cycles while the DMA has held
+       the last beat of a line for zero to three cycles, the same while it
+       holds the first beat of a strip, and a last case played to the end. Transfers are offered
        on both streams around every assertion and release.
      - The reset window at the ports, first acceptance at ``E1 + 4``, no
        beat of a lost strip, ``S``, ``T`` and the frame count back at their
@@ -274,6 +276,14 @@ falling edge, and this run fails on it.
 
 Known survivor
 --------------
+
+In run full_r1 the control draw of the sign-off mutants left a second
+survivor, ``m_axis_tlast`` no longer held low in reset (``port_quiet``
+stuck at 0 in its mask). The bench then checked only ``s_axis_tready`` and
+``m_axis_tvalid`` in the reset window. The reset runs now also check
+``m_axis_tuser`` and ``m_axis_tlast`` there and assert ``rst_n`` while the
+DMA holds a beat that carries a marker. On copies of the RTL with either
+marker unmasked, all three reset runs fail, and the unchanged RTL passes.
 
 One mutant of the tile writer cannot be seen at the ports: ``words_valid``
 set to 1 instead of 0 in reset. While the writer is in reset it then writes

@@ -90,6 +90,8 @@ module celadon_fmt_tb;
   int           segment_reset_offset [0:SEGMENT_DEPTH-1];
   int           segment_reset_length [0:SEGMENT_DEPTH-1];
   int           segment_idle_reset [0:SEGMENT_DEPTH-1];
+  int           segment_marker_beat [0:SEGMENT_DEPTH-1];
+  int           segment_marker_cycles [0:SEGMENT_DEPTH-1];
 
   // Segment state
   int           segment;
@@ -114,6 +116,7 @@ module celadon_fmt_tb;
   int           pending_reset_edge;
   int           pending_reset_length;
   bit           pending_switch;
+  int           marker_reset_edge;
 
   // Output hold state
   bit           hold_valid;
@@ -261,6 +264,13 @@ module celadon_fmt_tb;
     segment_reset_offset[number] = reset_offset;
     segment_reset_length[number] = reset_length;
     segment_idle_reset[number] = idle_reset;
+    segment_marker_beat[number] = -1;
+    segment_marker_cycles[number] = 0;
+  endtask
+
+  task automatic plan_marker_hold(input int number, input int beat, input int cycles);
+    segment_marker_beat[number] = beat;
+    segment_marker_cycles[number] = cycles;
   endtask
 
   task automatic plan_run();
@@ -290,12 +300,19 @@ module celadon_fmt_tb;
     end else if (test_name == "reset") begin
 
       // Mid-traffic resets, a reset while idle, and one on the first acceptance
-      segment_count = 5;
+      segment_count = 7;
       plan_segment(0, CASE_MIXED, pick(300, 1300), 1, -1);
       plan_segment(1, CASE_CONFIG, pick(1150, 1900), pick(1, 4), -1);
       plan_segment(2, CASE_MIXED, -1, 1, pick(20, 80));
       plan_segment(3, CASE_CONFIG, 1, pick(1, 3), -1);
-      plan_segment(4, pick(0, 1), -1, 0, -1);
+
+      // Hold an end-of-line beat, then a start-of-strip beat, and assert rst_n during the hold, because
+      // m_axis_tuser and m_axis_tlast must fall in reset even while such a beat is still waiting.
+      plan_segment(4, CASE_MIXED, -1, pick(1, 3), -1);
+      plan_marker_hold(4, BEATS_PER_LINE * pick(0, 7) + BEATS_PER_LINE - 1, pick(0, 3));
+      plan_segment(5, CASE_MIXED, -1, pick(1, 3), -1);
+      plan_marker_hold(5, BEATS_PER_STRIP * pick(0, 1), pick(0, 3));
+      plan_segment(6, pick(0, 1), -1, 0, -1);
     end else begin
       fail({"unknown test ", test_name});
     end
@@ -321,6 +338,7 @@ module celadon_fmt_tb;
     unexpected_seen = 1'b0;
     segment_done = 1'b0;
     gap_until_edge = -1;
+    marker_reset_edge = -1;
     case_name = "config";
     if (case_number == CASE_MIXED) begin
       case_name = "mixed";
@@ -333,7 +351,8 @@ module celadon_fmt_tb;
     return edge_number >= reset_assert_edge && edge_number <= reset_release_edge + 2;
   endfunction
 
-  task automatic check_reset_window(input int edge_number, input bit ready_now, input bit valid_now);
+  task automatic check_reset_window(input int edge_number, input bit ready_now, input bit valid_now,
+                                    input logic [515:0] beat_now);
     if (in_quiet(edge_number)) begin
       if (ready_now) begin
         fail($sformatf("s_axis_tready high in reset (first low sample at edge %0d, release at edge %0d)",
@@ -342,6 +361,14 @@ module celadon_fmt_tb;
       if (valid_now) begin
         fail($sformatf("m_axis_tvalid high in reset (first low sample at edge %0d, release at edge %0d)",
                        reset_assert_edge, reset_release_edge));
+      end
+      if (beat_now[513:512] !== 2'b00) begin
+        fail($sformatf("m_axis_tuser %b in reset (first low sample at edge %0d, release at edge %0d)",
+                       beat_now[513:512], reset_assert_edge, reset_release_edge));
+      end
+      if (beat_now[514] !== 1'b0) begin
+        fail($sformatf("m_axis_tlast %b in reset (first low sample at edge %0d, release at edge %0d)",
+                       beat_now[514], reset_assert_edge, reset_release_edge));
       end
     end else if (edge_number == reset_release_edge + 3 && !ready_now) begin
       fail("s_axis_tready low in the cycle after the third edge past reset release");
@@ -468,7 +495,36 @@ module celadon_fmt_tb;
   endtask
 
   // Drive choices for the next edge
+  task automatic choose_marker_hold(input int edge_number, input bit valid_now, input logic [515:0] beat_now);
+    logic [515:0] expected;
+    if (segment_marker_beat[segment] < 0 || marker_reset_edge >= 0 || !valid_now ||
+        output_index != segment_marker_beat[segment]) begin
+      return;
+    end
+
+    // Check that the held beat carries the markers it should
+    expected = output_memory[case_output_base[segment_case[segment]] + output_index];
+    if (expected[514:512] == 3'b000) begin
+      fail($sformatf("beat %0d chosen for the reset hold has no marker", output_index));
+    end
+    if (beat_now[514:512] !== expected[514:512]) begin
+      fail($sformatf("beat %0d held for the reset shows tuser %b tlast %b, expected tuser %b tlast %b",
+                     output_index, beat_now[513:512], beat_now[514], expected[513:512], expected[514]));
+    end
+
+    // Hold the beat and assert rst_n while it waits
+    marker_reset_edge = edge_number + 1 + segment_marker_cycles[segment];
+    pending_reset_edge = marker_reset_edge;
+    pending_reset_length = segment_reset_length[segment];
+    $display("DMA holds beat %0d (tuser %b, tlast %b) from edge %0d, rst_n low from edge %0d for %0d cycles",
+             output_index, beat_now[513:512], beat_now[514], edge_number + 1, marker_reset_edge,
+             pending_reset_length);
+  endtask
+
   function automatic bit choose_output_ready(input int edge_number);
+    if (marker_reset_edge >= 0) begin
+      return 1'b0;
+    end
     if (test_name == "stall") begin
       if (!stall_done && stall_until_edge < 0 && output_index >= stall_after_beats) begin
         stall_until_edge = edge_number + stall_cycles;
@@ -547,7 +603,7 @@ module celadon_fmt_tb;
     beat_now = {1'b0, m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
     // Check what the ports show after this edge
-    check_reset_window(edge_number, ready_now, valid_now);
+    check_reset_window(edge_number, ready_now, valid_now, beat_now);
     check_output(edge_number, valid_now, beat_now);
     if (edge_number >= idle_start_edge && edge_number <= idle_end_edge) begin
       if (edge_number == idle_start_edge) begin
@@ -567,6 +623,7 @@ module celadon_fmt_tb;
 
     // Choose the drives for the next edge
     choose_phase(edge_number);
+    choose_marker_hold(edge_number, valid_now, beat_now);
     next_rst_n = choose_reset(edge_number);
     next_ready = choose_output_ready(edge_number);
     next_valid = choose_input_valid(edge_number);
@@ -860,6 +917,7 @@ module celadon_fmt_tb;
     pending_switch = 1'b0;
     pending_reset_edge = -1;
     pending_reset_length = 0;
+    marker_reset_edge = -1;
     scan_watch = 1'b0;
     scan_changes = 0;
 
