@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $results/12_detail_route.odb
 set block [ord::get_db_block]
 
+# Pass the database on as it is
+# It is written before any extraction, which drops the router's patches.
+write_db $results/13_eco.odb
+
 # Read the flow constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -44,7 +48,6 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   puts [format "ECO: setup %.1f ps and hold %.1f ps need no change" $setup_slack $hold_slack]
-  write_db $results/13_eco.odb
   exit
 }
 
@@ -119,5 +122,5 @@ if {$antenna_violations > 0} {
   error "ECO: $antenna_violations antenna violations"
 }
 
-time_layout $results/eco_after.spef after
 write_db $results/13_eco.odb
+time_layout $results/eco_after.spef after
