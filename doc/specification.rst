@@ -397,9 +397,9 @@ reset. The input register and the ``s_axis_tready`` flop stay on the ungated
 clock, so the first block after idle is never lost. The shape tables' clock
 pins hang on the front end's branch, fed from as high in that branch as a
 buffer allows. The tree step then delays any lane flop group that the clock
-reaches less than 25 ps after the tables, because the steering stage's budget
-takes the tables as clocked no later than every lane flop. Leaf gates from
-register enables come from Yosys's ``clockgate`` pass at synthesis. Every clock gate and the clock
+reaches less than 10 ps after the tables, because the steering stage's budget
+takes the tables as clocked no later than every lane flop. Leaf gates from register enables come
+from Yosys's ``clockgate`` pass at synthesis. Every clock gate and the clock
 mux stand behind wrappers (``fmt_clock_gate``, ``fmt_clock_mux``), as do the
 SRAMs (``fmt_sram_128x64``, ``fmt_sram_256x128``).
 

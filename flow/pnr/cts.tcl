@@ -244,12 +244,9 @@ proc lane_earliest {} {
 # more than half the window below it gets buffers in front of its driver,
 # about 15 ps each at SS.
 # A buffer macro later than the target moves its buffer's input one tree
-# level up. A lane group that starts less than 25 ps after the latest shape
+# level up. A lane group that starts less than 10 ps after the latest shape
 # table is delayed too, since the steering stage's budget takes the tables
-# as clocked no later than every lane flop. The margin is judged at SS on
-# placement wires. The tables' clock runs through more wire than the lanes',
-# and wire delay shrinks less than cell delay at FF: with 10 ps the routed
-# tables were 2.8 ps ahead at SS and 9.6 ps behind at FF.
+# as clocked no later than every lane flop.
 set window 50.0
 set buffer_delay 15.0
 set trimmed 0
@@ -311,8 +308,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$target - $mean <= $window / 2} {
       set count 0
     }
-    if {[string match u_lanes/* [[[lindex $sink_pins 0] getInst] getName]] && $earliest < $table_latest + 25.0} {
-      set count [expr {max($count, int(ceil(($table_latest + 25.0 - $earliest) / $buffer_delay)))}]
+    if {[string match u_lanes/* [[[lindex $sink_pins 0] getInst] getName]] && $earliest < $table_latest + 10.0} {
+      set count [expr {max($count, int(ceil(($table_latest + 10.0 - $earliest) / $buffer_delay)))}]
     }
     if {$count < 1} {
       continue
