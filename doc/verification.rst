@@ -277,13 +277,14 @@ falling edge, and this run fails on it.
 Known survivor
 --------------
 
-In run full_r1 the control draw of the sign-off mutants left a second
-survivor, ``m_axis_tlast`` no longer held low in reset (``port_quiet``
+In the first pass of run full_r1 the control draw of the sign-off mutants
+left a second survivor, ``m_axis_tlast`` no longer held low in reset (``port_quiet``
 stuck at 0 in its mask). The bench then checked only ``s_axis_tready`` and
 ``m_axis_tvalid`` in the reset window. The reset runs now also check
 ``m_axis_tuser`` and ``m_axis_tlast`` there and assert ``rst_n`` while the
 DMA holds a beat that carries a marker. On copies of the RTL with either
 marker unmasked, all three reset runs fail, and the unchanged RTL passes.
+The last pass of full_r1 caught that mutant and left only the one below.
 
 One mutant of the tile writer cannot be seen at the ports: ``words_valid``
 set to 1 instead of 0 in reset. While the writer is in reset it then writes

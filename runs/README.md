@@ -11,3 +11,6 @@ A blank cell was not measured in that run.
 | place_r2 | 754fd40 | detailed placement | +41.4 | 0 | | 0 | | 46,423 placed | 6,215 | [place_r2.rst](place_r2.rst) |
 | route_r1 | 21960d2 with an earlier cts.tcl | sign-off | -1.2 | -1.2 | -23.1 (FF) | 0 | 0 router markers, DRC pass | 52,813 placed | 6,628 | [route_r1.rst](route_r1.rst) |
 | route_r2 | scripts of 919f3b4 plus the uncommitted clock-tree trim and repair margins, committed next | sign-off | +1.5 | 0 | +2.3 (FF) | 0 | 0 router markers, DRC pass | 61,174 placed | 7,254 | [route_r2.rst](route_r2.rst) |
+| ir_trials | route_r2 database with trial grids | static IR only | | | | | | | | [ir_trials.rst](ir_trials.rst) |
+| full_r1 | dd12000, then 98cd3fe from the ECO stage on | sign-off, clean build | +39.0 | 0 | +5.4 (FF) | 0 | 0 router markers, DRC pass | 62,041 placed | 7,322 | [full_r1.rst](full_r1.rst) |
+| tree_margin25 | dcd2af4, from the placed database of full_r1 | post-tree repair, stopped in global routing | -14.2 (after the tree) | | | | | | | [full_r1.rst](full_r1.rst) |
