@@ -83,3 +83,9 @@ min = 999.0
 [[goal]]
 figure = "bench_turnaround_max_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 3:2 die at 47% utilization, 245.376 x 163.620 um
+[[goal]]
+figure = "die_area_um2"
+min = 40148.0
+max = 40149.0
