@@ -137,10 +137,13 @@ high. The minimum assertion is one cycle (``E1 = E0 + 1``).
 - Every block, beat and partial strip in flight at ``E0`` is lost. A strip
   that was being sent is not completed.
 - S and T return to 1, table A becomes active, and the next strip starts a
-  frame. The contents of the shape tables are kept, but a load shape command
-  accepted at ``E0`` or in the two cycles before it may or may not have been
-  written, because stage 2 runs until the reset reaches it. Load the shapes
-  again after a reset before blocks use them.
+  frame. The contents of the shape tables are kept. A load shape command
+  that left the input register before ``E0`` has been written. One still in
+  the input register at ``E0`` (the one accepted at ``E0``, or one waiting
+  behind block 0 of a strip for a free buffer half) may or may not have been
+  written, because beats leave the input register until the reset reaches
+  it at ``E0 + 3``. Load the shapes again after a reset before blocks use
+  them.
 
 ``scan_en`` must be low and ``clk`` running throughout. The block has one
 reset and one functional clock, so there is no reset of one clock domain

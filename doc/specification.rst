@@ -255,8 +255,10 @@ Each stage is one cycle. Cycle 0 is the input handshake of a block.
 =====  ===================  =====================================================
 Stage  Unit                 Work
 =====  ===================  =====================================================
-1      input register       two-entry skid buffer, ``s_axis_tready`` from a flop
-2      unpacker             mode decode, endpoint extraction, shape-table address
+1      input register       two-entry skid buffer, ``s_axis_tready`` from a flop,
+                            shape-table address from the leaving beat
+2      unpacker             mode decode, endpoint extraction, shape-table read
+                            into the table word register
 3      partition lookup     anchors from the registered table word, index
                             steering to every lane, across the lane array
 4      interpolation lanes  endpoint pair and weight select
@@ -269,10 +271,14 @@ Stage  Unit                 Work
 11     output register      output queue, ``m_axis_tready`` into flops only
 =====  ===================  =====================================================
 
-Configuration commands travel through stages 1 and 2 like blocks, and act in
-stage 2: a load writes the shadow table there and a swap changes the active
-table there, so the block behind a command reads the table as the command
-left it.
+The shape tables are accessed as a beat leaves the input register, one stage
+ahead of the unpacker, so that the SRAM read has a cycle of its own and the
+steering stage starts from a register. Configuration commands act at the
+same point: a load writes the shadow table and a swap changes the active
+table as the command leaves the input register, so the block behind a
+command reads the table as the command left it. Blocks, loads and swaps
+leave the input register one at a time and in stream order, so a read and a
+write never meet on one table.
 
 Turnaround
 ~~~~~~~~~~
@@ -333,7 +339,11 @@ first later edge that samples it high.
 - From the cycle after ``E0``, ``s_axis_tready`` and ``m_axis_tvalid`` are
   low, so no transfer completes from edge ``E0 + 1`` on.
 - A block or command whose handshake falls on ``E0`` is discarded, with every
-  block and beat in flight and any strip partly written or partly sent.
+  block and beat in flight and any strip partly written or partly sent. The
+  one exception is a load shape command still in the input register at
+  ``E0``, which may or may not be written, because beats leave the input
+  register until the reset reaches it at ``E0 + 3``. A load that left the
+  input register before ``E0`` has been written.
 - ``s_axis_tready`` rises in the cycle after edge ``E1 + 3``, so the first
   transfer after reset can complete at edge ``E1 + 4``. ``m_axis_tvalid``
   stays low until a new strip is complete.
@@ -395,11 +405,9 @@ A gate is open in the cycle before work reaches its unit. The distributed
 reset is ORed into every enable, so that each gated flop sees the synchronous
 reset. The input register and the ``s_axis_tready`` flop stay on the ungated
 clock, so the first block after idle is never lost. The shape tables' clock
-pins hang on the front end's branch, fed from as high in that branch as a
-buffer allows. The tree step then delays any lane flop group that the clock
-reaches less than 10 ps after the tables, because the steering stage's budget
-takes the tables as clocked no later than every lane flop. Leaf gates from register enables come
-from Yosys's ``clockgate`` pass at synthesis. Every clock gate and the clock
+pins hang on the front end's branch, each beside a leaf buffer of that
+branch. Leaf gates from register enables come from Yosys's ``clockgate``
+pass at synthesis. Every clock gate and the clock
 mux stand behind wrappers (``fmt_clock_gate``, ``fmt_clock_mux``), as do the
 SRAMs (``fmt_sram_128x64``, ``fmt_sram_256x128``).
 
@@ -469,10 +477,16 @@ Budgets
 ==================  ==================================  ==========================================
 Item                Budget                              Basis
 ==================  ==================================  ==========================================
-Steering (stage 3)  about 510 ps of logic and wire      943 - 28 uncertainty - 240 SRAM
-                    at SS                               clock-to-output - 30 setup - 25 clock
+Table address       about 660 ps of logic and wire      943 - 28 uncertainty - 60 clock-to-output
+(stage 1)           at SS                               - 50 SRAM setup - 25 clock derate, less
+                                                        5% data derate and up to 80 ps of skew
+Table read          about 430 ps of wire and select     943 - 28 uncertainty - 329 SRAM
+(stage 2)           at SS, an estimate                  clock-to-output - 30 setup - 25 clock
                                                         derate, less 5% data derate and up to
                                                         80 ps of skew
+Steering (stage 3)  about 680 ps of logic and wire      943 - 28 uncertainty - 60 clock-to-output
+                    at SS                               - 30 setup - 25 clock derate, less 5%
+                                                        data derate and up to 80 ps of skew
 Input stream        380 ps in, 380 ps out on TREADY     the writers are adjacent
 Output stream       470 ps out, 470 ps in on TREADY     the DMA is across the die
 Turnaround          12 of 14 cycles                     pipeline table
@@ -483,6 +497,30 @@ Static IR drop      3% per rail                         sign-off, at the workloa
 Cells               about 50,000                        logic, scan, hold and repair buffers
 ==================  ==================================  ==========================================
 
-The SRAM clock-to-output of 240 ps is the macro's typical view (218 ps) plus
-10% derate, since no slow view exists. The figure is an estimate, and the
-shape tables must be clocked no later than the lane flops.
+The SRAM macros have only a typical view (0.7 V, 25 C), with a clock-to-output
+of 218 ps. Their delays at the other corners are scaled like the kit's own
+flop, whose clock-to-output is the arc closest to an SRAM read. For
+DFFHQNx1 (LVT) at the smallest input slew and load, the kit gives:
+
+======  =========  =========  ==============
+Corner  Rise (ps)  Fall (ps)  Ratio to TT
+======  =========  =========  ==============
+SS      51.7       50.1       1.40 and 1.44
+TT      37.0       34.8       1
+FF      28.1       26.0       0.76 and 0.75
+======  =========  =========  ==============
+
+The late derate takes the larger ratio and the early derate the smaller,
+both from the fall edge, so they are 1.44 and 0.75. The 5% variation that every other cell gets comes on top, which
+gives ``1.44 x 1.05 = 1.51`` late and ``0.75 x 0.95 = 0.71`` early. Every
+mode's constraints apply them to both SRAM masters at every corner, so a
+shape-table read takes ``218 x 1.51 = 329`` ps in setup analysis and ``218 x
+0.71 = 155`` ps in hold analysis. The macros' setup and hold checks (a flat
+50 ps) are not scaled. They are already well above the kit flop's own values
+at SS (14 ps setup and 15 ps hold at the smallest slews), and no scaling of
+a placeholder value would make it a characterized one. Every timing figure
+that rests on the SRAM derates is an estimate.
+
+The steering stage starts at the table word register, so it holds at SS
+whatever the order of the table and lane clocks. The order is reported by
+the skew script and is not a rule.

@@ -48,8 +48,9 @@ module fmt_front_end
 
   logic [1:0]                   unpacked_mode;
   logic [5:0][SAMPLE_BITS-1:0]  unpacked_endpoints;
-  logic [5:0]                   unpacked_shape;
 
+  logic                         beat_shaped;
+  logic [5:0]                   beat_shape;
   logic                         table_b_active;
   logic                         shape_read;
   logic                         shape_load;
@@ -138,15 +139,21 @@ module fmt_front_end
   fmt_unpack u_unpack (
     .block_head (stage_data[66:0]),
     .mode       (unpacked_mode),
-    .endpoints  (unpacked_endpoints),
-    .shape      (unpacked_shape)
+    .endpoints  (unpacked_endpoints)
   );
 
+  // Find the shape field of the block leaving the input register
+  assign beat_shaped = beat_data[0] || beat_data[1];
+  assign beat_shape = beat_data[0] ? beat_data[6:1] : beat_data[7:2];
+
   // Read the active table for blocks and write the shadow for loads
-  assign shape_read = stage_valid && !stage_command && unpacked_mode != 2'd0;
-  assign shape_load = stage_valid && stage_command && stage_data[3:0] == OP_LOAD_SHAPE;
-  assign table_swap = stage_valid && stage_command && stage_data[3:0] == OP_SWAP_TABLES;
-  assign table_address = stage_command ? {stage_data[8], stage_data[21:16]} : {stage_number >= FIRST_CHROMA_BLOCK, unpacked_shape};
+  // The tables are accessed as a beat leaves the input register, one stage
+  // ahead of the unpacker, so that the read word is registered before the
+  // steering stage. Every access and swap still happens in stream order.
+  assign shape_read = block_accept && beat_shaped;
+  assign shape_load = beat_pop && beat_command && beat_data[3:0] == OP_LOAD_SHAPE;
+  assign table_swap = beat_pop && beat_command && beat_data[3:0] == OP_SWAP_TABLES;
+  assign table_address = beat_command ? {beat_data[8], beat_data[21:16]} : {block_count >= FIRST_CHROMA_BLOCK, beat_shape};
 
   // Swap the tables
   always_ff @(posedge clk) begin
@@ -161,23 +168,20 @@ module fmt_front_end
   fmt_sram_128x64 u_shape_a (
     .clk        (clk),
     .enable     (table_b_active ? shape_load : shape_read),
-    .write      (stage_command),
+    .write      (beat_command),
     .address    (table_address),
-    .write_data (stage_data[127:64]),
+    .write_data (beat_data[127:64]),
     .read_data  (read_a)
   );
 
   fmt_sram_128x64 u_shape_b (
     .clk        (clk),
     .enable     (table_b_active ? shape_read : shape_load),
-    .write      (stage_command),
+    .write      (beat_command),
     .address    (table_address),
-    .write_data (stage_data[127:64]),
+    .write_data (beat_data[127:64]),
     .read_data  (read_b)
   );
-
-  // Select the word with the live flag. A swap changes it only at the end of its own stage 2, after the block ahead has read.
-  assign shape_word = table_b_active ? read_b : read_a;
 
   // Register stage 3
   always_ff @(posedge clk) begin
@@ -194,6 +198,7 @@ module fmt_front_end
     block_bits <= stage_data;
     block_number <= stage_number;
     block_frame_start <= stage_frame_start;
+    shape_word <= table_b_active ? read_b : read_a;
   end
 
   // Request the clock while a beat moves, a block is in flight or a half comes free

@@ -13,8 +13,8 @@ module fmt_prefix_or #(
 
   assign level[0] = flags;
 
-  // Keep each level in its own module. ABC does not see the shape table's clock-to-output delay and would
-  // otherwise fold the network into a much deeper chain of ORs.
+  // Keep each level in its own module, so that ABC keeps the log-depth network rather than folding it into
+  // a much deeper chain of ORs.
   for (genvar stage = 0; stage < LEVELS; stage++) begin : g_level
     fmt_prefix_level #(
       .WIDTH (WIDTH),

@@ -5,8 +5,7 @@ module fmt_unpack
 (
   input  logic [66:0]                     block_head,
   output logic [1:0]                      mode,
-  output logic [5:0][SAMPLE_BITS-1:0]     endpoints,
-  output logic [5:0]                      shape
+  output logic [5:0][SAMPLE_BITS-1:0]     endpoints
 );
 
   logic mode_one;
@@ -27,7 +26,5 @@ module fmt_unpack
       assign endpoints[endpoint] = block_head[7 + 10*endpoint +: SAMPLE_BITS];
     end
   end
-
-  assign shape = mode_two ? block_head[6:1] : block_head[7:2];
 
 endmodule
