@@ -17,11 +17,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have only a typical view, so their arcs get 10% either way
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+# Scale the SRAM arcs to the corners
+# The macros have only a typical view. Their delays take the kit flop's
+# clock-to-output ratios (1.44 at SS and 0.75 at FF against TT) with the
+# 5% variation on top, at every corner, so every figure that rests on them
+# is an estimate. Setup and hold checks stay as the library gives them.
+set_timing_derate -early -cell_delay 0.71 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.51 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.71 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.51 [get_lib_cells */fakeram7_128x64]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
