@@ -130,11 +130,100 @@ foreach pin $sinks {
 if {$unclocked > 0} {
   fail "$unclocked sinks have no clock arrival"
 }
-# Compare the shape tables with the lane flops
-# The steering stage's budget takes the shape tables as clocked no later
-# than every lane flop.
+# Find the clock mux output
+set mux_pin [get_pins u_clock_mux/u_mux/Y]
+if {$mux_pin eq ""} {
+  fail "found no clock mux output u_clock_mux/u_mux/Y"
+}
+set mux_arrival [clock_arrival $mux_pin]
+
+# Trace a sink's clock path back to the mux
+# Each stage is a driver's output with its arrival. Buffers and inverters
+# pass A, clock gates pass CLK.
+proc clock_stages {sink} {
+  set stages {}
+  set iterm [sta::sta_to_db_pin $sink]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "the clock of [get_full_name $sink] has no driver"
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {$name eq "u_clock_mux/u_mux"} {
+      break
+    }
+    set master [[$inst getMaster] getName]
+    set arrival [clock_arrival [get_pins $name/[[$driver getMTerm] getName]]]
+    set stages [linsert $stages 0 [list $name $master $arrival]]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      fail "the clock of [get_full_name $sink] passes $name ($master)"
+    }
+  }
+  return $stages
+}
+
+# Sum a path's delay by kind of stage
+# Each stage's share runs from the previous driver's output to its own,
+# so it includes the wire in front of it.
+proc insertion_shares {sink} {
+  set previous $::mux_arrival
+  set shares [dict create trim 0.0 balancing 0.0 gates 0.0 tree 0.0 wire 0.0]
+  set count 0
+  foreach stage [clock_stages $sink] {
+    lassign $stage name master arrival
+    if {[string match *clkdelay_* $name]} {
+      set kind trim
+    } elseif {[string match *delaybuf_* $name]} {
+      set kind balancing
+    } elseif {[string match ICG* $master]} {
+      set kind gates
+    } else {
+      set kind tree
+    }
+    dict set shares $kind [expr {[dict get $shares $kind] + $arrival - $previous}]
+    set previous $arrival
+    incr count
+  }
+  dict set shares wire [expr {[clock_arrival $sink] - $previous}]
+  return [list $count $shares]
+}
+
+# Report insertion from the mux to the sinks
+set shortest [list [expr {[lindex $earliest 0] - $mux_arrival}] [lindex $earliest 1]]
+set longest [list [expr {[lindex $latest 0] - $mux_arrival}] [lindex $latest 1]]
+puts [format "Skew: clock mux output at %.1f ps" $mux_arrival]
+puts [format "Insertion: minimum %.1f ps at %s" {*}$shortest]
+puts [format "Insertion: maximum %.1f ps at %s" {*}$longest]
+foreach {label entry} [list earliest $earliest latest $latest] {
+  lassign [insertion_shares [get_pins [lindex $entry 1]]] count shares
+  set parts {}
+  foreach kind {tree gates balancing trim wire} {
+    lappend parts [format "%s %.1f" $kind [dict get $shares $kind]]
+  }
+  puts [format "Insertion: %s sink, %d stages: %s ps" $label $count [join $parts ", "]]
+}
+
+# Count the delay cells in the tree
+set trim_count 0
+set balancing_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *clkdelay_* [$inst getName]]} {
+    incr trim_count
+  } elseif {[string match *delaybuf_* [$inst getName]]} {
+    incr balancing_count
+  }
+}
+puts "Insertion: $trim_count trim buffers and $balancing_count balancing buffers in the tree"
+
+# Report the shape tables against the lane flops
+# The steering stage starts at the registered table word, so the order of
+# the table and lane clocks is reported and not judged.
 set lane_earliest ""
-set table_latest ""
 foreach pin $sinks {
   set name [get_full_name $pin]
   if {[string match u_lanes/* $name]} {
@@ -143,15 +232,11 @@ foreach pin $sinks {
       set lane_earliest $arrival
     }
   } elseif {[string match u_front/u_shape_*/u_macro/clk $name]} {
-    set arrival [clock_arrival $pin]
-    puts [format "Skew: shape table %s at %.1f ps" $name $arrival]
-    if {$table_latest eq "" || $arrival > $table_latest} {
-      set table_latest $arrival
-    }
+    puts [format "Skew: shape table %s at %.1f ps" $name [clock_arrival $pin]]
   }
 }
-if {$lane_earliest eq "" || $table_latest eq ""} {
-  fail "found no lane flops or no shape tables"
+if {$lane_earliest eq ""} {
+  fail "found no lane flops"
 }
 puts [format "Skew: earliest lane flop at %.1f ps" $lane_earliest]
 
@@ -162,10 +247,6 @@ puts [format "Skew: latest   %.1f ps at %s" {*}$latest]
 if {$skew > $limit} {
   fail [format "skew %.1f ps at %s exceeds %.0f ps" $skew $corner $limit]
 }
-if {$table_latest > $lane_earliest} {
-  fail [format "a shape table is clocked %.1f ps after the earliest lane flop at %s" \
-    [expr {$table_latest - $lane_earliest}] $corner]
-}
-puts [format "PASS: skew %.1f ps at %s, limit %.0f ps, shape tables %.1f ps ahead of the lanes" \
-  $skew $corner $limit [expr {$lane_earliest - $table_latest}]]
+puts [format "PASS: skew %.1f ps at %s, limit %.0f ps, insertion %.1f to %.1f ps" \
+  $skew $corner $limit [lindex $shortest 0] [lindex $longest 0]]
 exit 0

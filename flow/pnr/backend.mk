@@ -24,7 +24,7 @@ $(BE)/8_cts.odb: $(BE)/cts.hash
 	$(call run_backend,cts)
 
 cts_repair: $(BE)/9_cts_repair.odb
-$(BE)/cts_repair.hash: $(BE)/8_cts.odb flow/pnr/cts_repair.tcl flow/pnr/corners.tcl $(PNR_COMMON) FORCE
+$(BE)/cts_repair.hash: $(BE)/8_cts.odb flow/pnr/cts_repair.tcl flow/pnr/corners.tcl flow/pnr/backend_settings.tcl $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/9_cts_repair.odb: $(BE)/cts_repair.hash
 	$(call run_backend,cts_repair)
@@ -32,7 +32,7 @@ $(BE)/9_cts_repair.odb: $(BE)/cts_repair.hash
 # Global routing with repair, then fill, writes 10_global_route.odb on
 # the way
 route: $(BE)/11_fill.odb
-$(BE)/route.hash: $(BE)/9_cts_repair.odb flow/pnr/route.tcl flow/pnr/corners.tcl $(PNR_COMMON) FORCE
+$(BE)/route.hash: $(BE)/9_cts_repair.odb flow/pnr/route.tcl flow/pnr/corners.tcl flow/pnr/backend_settings.tcl $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/11_fill.odb: $(BE)/route.hash
 	$(call run_backend,route)
@@ -45,7 +45,7 @@ $(BE)/12_detail_route.odb: $(BE)/detail_route.hash
 
 # Timing ECO on the routed database
 eco: $(BE)/13_eco.odb
-$(BE)/eco.hash: $(BE)/12_detail_route.odb flow/pnr/eco.tcl flow/pnr/corners.tcl $(PNR_COMMON) FORCE
+$(BE)/eco.hash: $(BE)/12_detail_route.odb flow/pnr/eco.tcl flow/pnr/corners.tcl flow/pnr/backend_settings.tcl $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/13_eco.odb: $(BE)/eco.hash
 	$(call run_backend,eco)

@@ -43,6 +43,83 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the centre of an instance pin
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the clock mux output
+set root_net [[[$block findInst u_clock_mux/u_mux] findITerm Y] getNet]
+
+# Split wide leaf gates
+# Synthesis gives one gate to each register enable, however far apart its
+# registers lie. The tile writer's data registers sit at four channel
+# mouths across the die, and one gate's tree spanning them set the tree's
+# latest arrival. A leaf gate whose sinks spread wider than 80 um gets a
+# copy for each further 80 um, with the sinks split along the wider side.
+# Every copy has the gate's own clock, enable and test enable.
+set split_span [expr {80 * $dbu}]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[[$inst findITerm CLK] getNet] getName] eq [$root_net getName]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [concat [pin_centre $iterm] [list $iterm]]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$x_span >= $y_span ? 0 : 1}]
+  set parts [expr {int(ceil(double(max($x_span, $y_span)) / $split_span))}]
+  if {$parts < 2} {
+    continue
+  }
+  set sinks [lsort -integer -index $axis $sinks]
+  set size [expr {int(ceil(double([llength $sinks]) / $parts))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {[llength $group] == 0} {
+      continue
+    }
+    if {$part == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_part$part]
+      foreach pin_name {CLK ENA SE VDD VSS} {
+        [$gate findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
+      }
+      set part_net [odb::dbNet_create $block [$gated_net getName]_part$part]
+      $part_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $part_net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr copies
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $gate setPlacementStatus PLACED
+  }
+  puts [format "CTS: %s split in %d, sinks over %.0f x %.0f um" [$inst getName] $parts \
+    [expr {double($x_span) / $dbu}] [expr {double($y_span) / $dbu}]]
+}
+puts "CTS: $copies leaf gate copies"
+detailed_placement
+
 # Build the tree
 # Dummy loads are left out, since the tree builder takes them from every
 # flavour, SLVT included. Skew is trimmed below instead.
@@ -55,12 +132,6 @@ clock_tree_synthesis \
   -balance_levels \
   -dont_use_dummy_load \
   -repair_clock_nets
-
-# Find the centre of an instance pin
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Place a new clock buffer at a point in microns
 proc clock_buffer {name master_name input_net output_net x y} {
@@ -77,7 +148,8 @@ proc clock_buffer {name master_name input_net output_net x y} {
 
 # Hang each shape table beside a leaf of its branch
 # A leaf buffer drives flops. The table gets a buffer of the leaf's own
-# master at its clock pin, fed from higher up the same branch.
+# master at its clock pin, in parallel with the leaf, so the table is
+# clocked with the front end's flops.
 foreach entry $shape_tables {
   lassign $entry macro branch_net
   lassign [pin_centre [$macro findITerm clk]] pin_x pin_y
@@ -112,21 +184,8 @@ foreach entry $shape_tables {
     error "CTS: no leaf buffer found below [$branch_net getName] for [$macro getName]"
   }
 
-  # Raise the table's input up the branch
-  # The input climbs while the net above is driven by a buffer. A long wire
-  # on the gate's own output would slow the whole branch.
+  # Feed the table beside the leaf, from the leaf's own input
   set feed_net [[$best_leaf findITerm A] getNet]
-  while {1} {
-    set upper [$feed_net getFirstDriverInst]
-    if {![string match BUF* [[$upper getMaster] getName]]} {
-      break
-    }
-    set above [[$upper findITerm A] getNet]
-    if {![string match BUF* [[[$above getFirstDriverInst] getMaster] getName]]} {
-      break
-    }
-    set feed_net $above
-  }
 
   set name [string map {/ _} [$macro getName]]
   set clock_net [odb::dbNet_create $block clknet_$name]
@@ -164,6 +223,30 @@ dict for {half_name macros} $buffer_macros {
     clock_buffer clkbuf_$name BUFx8_ASAP7_75t_L $trunk_net $clock_net [expr {$pin_x + $channel_side * $dbu}] $pin_y
   }
 }
+
+# Remove the tree builder's latency balancing
+# The tree builder balances its subtrees on its own delay estimate. On run
+# full_r1's placement it raised every branch about 100 ps above the latest
+# timed arrival, the tile writer's. Its delay chains go, and the trim below
+# balances on timed arrivals, first at the unit gates and then at the
+# leaves.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match *delaybuf_* [$inst getName]]} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+}
+puts "CTS: $removed balancing buffers removed"
 
 # Legalize the tree
 detailed_placement
@@ -220,76 +303,111 @@ proc sink_groups {} {
   return $groups
 }
 
-# Find the earliest lane flop arrival
-proc lane_earliest {} {
-  set earliest ""
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match u_lanes/* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-      set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
-      if {$earliest eq "" || $arrival < $earliest} {
-        set earliest $arrival
-      }
+# Find the unit gate above a clock driver, if any
+proc unit_gate {inst} {
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [string match */u_icg [$inst getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set inst [[$input getNet] getFirstDriverInst]
+    if {$inst eq "NULL" || [$inst getName] eq "u_clock_mux/u_mux"} {
+      return ""
     }
   }
-  if {$earliest eq ""} {
-    error "CTS: no lane flops found"
-  }
-  return $earliest
 }
 
 # Trim the skew
 # The tree builder balances the gated branches only on average, and left
 # the tile writer about 60 ps ahead of the lanes. The target is the 98th
-# percentile of the flop groups' mean arrivals. A group whose mean lies
-# more than half the window below it gets buffers in front of its driver,
-# about 15 ps each at SS.
-# A buffer macro later than the target moves its buffer's input one tree
-# level up. A lane group that starts less than 10 ps after the latest shape
-# table is delayed too, since the steering stage's budget takes the tables
-# as clocked no later than every lane flop.
+# percentile of the flop groups' mean arrivals, taken once before any
+# trim, since a target taken again after each pass rose 33 ps in run
+# full_r1. A flop group whose mean lies more than half the window below it
+# gets buffers in front of its driver, about 15 ps each at SS.
+# The SRAMs are held a lead below the flops' window. Their inputs need
+# 50 ps of hold, and each ps of lead saves one there, while the window,
+# the lead and the trim's steps stay well inside the 80 ps of skew. A
+# later SRAM moves its buffer's input one tree level up. A pass adds at
+# most eight buffers to a group, so that a long chain is measured before
+# it is finished and does not overshoot.
+# The first pass delays whole unit gates by what every group below them
+# needs, so that most of the delay is shared. Later passes trim groups.
 set window 50.0
+set sram_lead 20.0
 set buffer_delay 15.0
 set trimmed 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+set target ""
+for {set pass 1} {$pass <= 8} {incr pass} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   unset_timing_derate
   report_worst_slack -max -digits 1
   set means {}
   set flop_means {}
-  set table_latest 0.0
   dict for {driver group} [sink_groups] {
     set arrivals [dict get $group arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    lappend means [list $mean $driver [dict get $group kind] [dict get $group pins] $earliest]
-    if {[string match fakeram7_* [[[[lindex [dict get $group pins] 0] getInst] getMaster] getName]]} {
-      set table_latest [expr {max($table_latest, $mean)}]
-    }
+    lappend means [list $mean $driver [dict get $group kind] [dict get $group pins]]
     if {[dict get $group kind] eq "flops"} {
       lappend flop_means $mean
     }
   }
   set means [lsort -real -index 0 $means]
-  set flop_means [lsort -real $flop_means]
-  set target [lindex $flop_means end-[expr {[llength $flop_means] / 50}]]
-  set lane_earliest [lane_earliest]
+  if {$target eq ""} {
+    set flop_means [lsort -real $flop_means]
+    set target [lindex $flop_means end-[expr {[llength $flop_means] / 50}]]
+  }
+  set floor [expr {$target - $window / 2}]
+  set sram_floor [expr {$floor - $sram_lead}]
   set changes 0
+
+  # Delay each unit gate by its groups' smallest need
+  if {$pass == 1} {
+    set needs [dict create]
+    foreach entry $means {
+      lassign $entry mean driver kind sink_pins
+      set gate [unit_gate [$block findInst $driver]]
+      if {$gate ne ""} {
+        set group_floor [expr {$kind eq "macros" ? $sram_floor : $floor}]
+        set need [expr {$group_floor - $mean}]
+        if {[dict exists $needs [$gate getName]]} {
+          set need [expr {min($need, [dict get $needs [$gate getName]])}]
+        }
+        dict set needs [$gate getName] $need
+      }
+    }
+    dict for {gate need} $needs {
+      set count [expr {int($need / $buffer_delay)}]
+      lassign [pin_centre [[$block findInst $gate] findITerm CLK]] x y
+      for {set step 0} {$step < $count} {incr step} {
+        incr trimmed
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate/CLK] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkdelay_$trimmed -net_name clknet_delay_$trimmed
+        incr changes
+      }
+      puts [format "CTS: %s needs %.1f ps, %d buffers" $gate $need $count]
+    }
+    if {$changes > 0} {
+      detailed_placement
+      continue
+    }
+  }
+
   foreach entry $means {
-    lassign $entry mean driver kind sink_pins earliest
+    lassign $entry mean driver kind sink_pins
     set driver_inst [$block findInst $driver]
     set input_name [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
     set input [$driver_inst findITerm $input_name]
 
-    # Leave the shape tables where they were raised
-    if {$kind eq "macros" && [[[[lindex $sink_pins 0] getInst] getMaster] getName] eq "fakeram7_128x64"} {
-      continue
-    }
-
-    # Move a late buffer macro up the tree
+    # Move a late SRAM up the tree
     # The move stops below a gate, since a long wire added to a gate's
     # output slows its whole branch.
-    if {$kind eq "macros" && $mean > $target} {
+    if {$kind eq "macros" && $mean > $floor} {
       set upper_driver [[$input getNet] getFirstDriverInst]
       if {[string match BUF* [[$upper_driver getMaster] getName]]} {
         set upper_net [[$upper_driver findITerm A] getNet]
@@ -304,13 +422,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
 
     # Delay an early group
-    set count [expr {int(($target - $window / 2 - $mean) / $buffer_delay + 0.5)}]
-    if {$target - $mean <= $window / 2} {
-      set count 0
-    }
-    if {[string match u_lanes/* [[[lindex $sink_pins 0] getInst] getName]] && $earliest < $table_latest + 10.0} {
-      set count [expr {max($count, int(ceil(($table_latest + 10.0 - $earliest) / $buffer_delay)))}]
-    }
+    set group_floor [expr {$kind eq "macros" ? $sram_floor : $floor}]
+    set count [expr {$mean < $group_floor ? min(8, int(($group_floor - $mean) / $buffer_delay + 0.5)) : 0}]
     if {$count < 1} {
       continue
     }
@@ -357,8 +470,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       incr changes
     }
   }
-  puts [format "CTS: pass %d, target %.1f ps, groups from %.1f to %.1f ps, shape tables %.1f ps, earliest lane flop %.1f ps, %d changes" \
-    $pass $target [lindex $means 0 0] [lindex $means end 0] $table_latest $lane_earliest $changes]
+  puts [format "CTS: pass %d, target %.1f ps, groups from %.1f to %.1f ps, %d changes" \
+    $pass $target [lindex $means 0 0] [lindex $means end 0] $changes]
   detailed_placement
   if {$changes == 0} {
     break

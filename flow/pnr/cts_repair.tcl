@@ -7,21 +7,16 @@ set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] corners.tcl]
 read_db $results/8_cts.odb
 
-# Set the wire parasitics of both corners
+# Set the wire parasitics and cell choices
 # The platform has one set of RC values, which serves as the maximum at SS
 # and the minimum at FF.
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] backend_settings.tcl]
 
 # Read the flow constraints with the tree built
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
-
-# Keep new cells to the platform's choice
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # Report the timing before repair
 puts "Repair: before"
@@ -35,12 +30,8 @@ repair_design
 # Repair setup at SS
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# Repair hold at both corners with RVT buffers
-# Hold buffers stay off the LVT and SLVT cells, which leak more and keep
-# the SLVT share free for setup.
-set_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-unset_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
+# Repair hold at both corners
+repair_hold 5
 
 # Repair setup again after the hold buffers
 repair_timing -setup -setup_margin 5 -repair_tns 100

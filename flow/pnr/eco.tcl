@@ -11,14 +11,13 @@ set block [ord::get_db_block]
 
 # Pass the database on as it is
 # It is written before any extraction, which drops the router's patches.
+# A repair below writes it again.
 write_db $results/13_eco.odb
 
 # Read the flow constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+source [file join [file dirname [info script]] backend_settings.tcl]
 
 # Time the routed wires
 # The cuts get the platform's resistance, as in the final stage. This
@@ -40,6 +39,7 @@ proc time_layout {spef label} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
   report_checks -path_delay max -group_path_count 5 -format end -digits 1
+  report_checks -path_delay min -group_path_count 5 -format end -digits 1
 }
 time_layout $results/eco_before.spef before
 
@@ -50,69 +50,76 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   puts [format "ECO: setup %.1f ps and hold %.1f ps need no change" $setup_slack $hold_slack]
   exit
 }
+puts [format "ECO: setup %.1f ps and hold %.1f ps, repairing" $setup_slack $hold_slack]
 
-# Remove the buffer behind a late input port
-# The port buffer from the placement stage costs about 30 ps at SS. Where a
-# path from the port misses, the port drives the buffer's loads directly.
-# Hold buffers on a port are left alone.
-set removed {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {[string match *clk $name] || [catch {get_property $port slack_max} slack] || $slack eq "" || $slack >= 0.0} {
-    continue
-  }
-  set net [[$block findBTerm $name] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lappend loads [$iterm getInst]
-  }
-  if {[llength $loads] == 1 && [string match input* [[lindex $loads 0] getName]]
-      && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-    lappend removed [[lindex $loads 0] getName]
-    puts [format "ECO: %s misses by %.1f ps, its buffer %s goes" $name [expr {-$slack}] [[lindex $loads 0] getName]]
-  }
+# Note each cell's master and each net's pin count
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-if {[llength $removed] > 0} {
-  remove_buffers {*}$removed
+set pin_counts [dict create]
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [$net getITermCount]
 }
 
-# Repair what still misses
+# Repair on the extracted wires
+# The placed cells are locked, so that legalization moves only the new
+# and resized ones.
 remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 repair_timing -setup -setup_margin 2 -skip_pin_swap
-set_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 2
-unset_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
+repair_hold 2
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 check_placement -verbose
 
-# Route every signal net again
-# An incremental detailed route on this database met over a million
-# markers in its first pass. Removing all signal wires and routing from
-# fresh global routes takes about as long as the first detailed route.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Clear the wires of every net whose pins changed
+# A resized cell has new pin shapes, and a new or removed cell changes
+# its nets' pins, so only those nets are routed again. A swap between
+# flavours (L, R, SL) keeps the cell's layout and needs no new wires.
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+  if {![dict exists $masters $name] || [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}] ne $footprint} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
   }
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [$net getITermCount])} {
+    dict set changed_nets $name $net
+  }
+}
+set cleared 0
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO: [dict size $changed_nets] nets changed, $cleared wires cleared"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 if {[file exists $reports/congestion_eco.rpt] && [file size $reports/congestion_eco.rpt] > 0} {
   error "ECO: global routing left overflow, see $reports/congestion_eco.rpt"
 }
 
-# Fill the rows again before routing in detail
-set fill_masters {}
-foreach flavour {L R SL} {
-  foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_masters ${kind}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+# Fill the rows again and route the changed nets
+fill_rows
 detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed]} {
   error "ECO: nets are left unrouted"

@@ -23,26 +23,37 @@ proc port_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# Price a link between two chain points
+# A link between flops of different clock nets (gates) costs a further
+# penalty. Such a link crosses branches of the tree whose arrivals differ
+# by up to the trim's window, and its short shift path then needs hold
+# buffers. The penalty is worth more wire than the buffers would take.
+proc link_cost {a b penalty} {
+  lassign $a ax ay - a_clock
+  lassign $b bx by - b_clock
+  return [expr {abs($ax - $bx) + abs($ay - $by) + ($a_clock ne $b_clock ? $penalty : 0)}]
+}
+
 # Shorten a path with fixed ends by 2-opt
 # Only segments up to window steps apart are swapped, which keeps the run
 # linear in the flop count and recovers most of what a full search finds.
-proc shorten {path window} {
+proc shorten {path window penalty} {
   set count [llength $path]
   set improved 1
   while {$improved} {
     set improved 0
     for {set i 0} {$i < $count - 3} {incr i} {
-      lassign [lindex $path $i] ax ay
-      lassign [lindex $path $i+1] bx by
+      set a [lindex $path $i]
+      set b [lindex $path $i+1]
       set last [expr {min($count - 2, $i + $window)}]
       for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
-        lassign [lindex $path $j] cx cy
-        lassign [lindex $path $j+1] ex ey
-        set before [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $ex) + abs($cy - $ey)}]
-        set after [expr {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $ex) + abs($by - $ey)}]
+        set c [lindex $path $j]
+        set e [lindex $path $j+1]
+        set before [expr {[link_cost $a $b $penalty] + [link_cost $c $e $penalty]}]
+        set after [expr {[link_cost $a $c $penalty] + [link_cost $b $e $penalty]}]
         if {$after < $before} {
           set path [concat [lrange $path 0 $i] [lreverse [lrange $path $i+1 $j]] [lrange $path $j+1 end]]
-          lassign [lindex $path $i+1] bx by
+          set b [lindex $path $i+1]
           set improved 1
         }
       }
@@ -51,17 +62,22 @@ proc shorten {path window} {
   return $path
 }
 
-# Measure a path
+# Measure a path and count its links between clock nets
 proc path_length {path} {
   set length 0
-  lassign [lindex $path 0] previous_x previous_y
+  set crossings 0
+  lassign [lindex $path 0] previous_x previous_y - previous_clock
   foreach point [lrange $path 1 end] {
-    lassign $point x y
+    lassign $point x y - clock
     set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
+    if {$clock ne "" && $previous_clock ne "" && $clock ne $previous_clock} {
+      incr crossings
+    }
     set previous_x $x
     set previous_y $y
+    set previous_clock $clock
   }
-  return $length
+  return [list $length $crossings]
 }
 
 # Collect the placed scan flops
@@ -69,7 +85,8 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst \
+      [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set flop_count [llength $flops]
@@ -103,6 +120,8 @@ set dbu [$block getDbUnitsPerMicron]
 set first 0
 set position 0
 set total_length 0
+set total_crossings 0
+set crossing_penalty [expr {20 * $dbu}]
 foreach entry $chain_order {
   set chain [lindex $entry 1]
   set size [expr {$base + ($position < $extra ? 1 : 0)}]
@@ -112,16 +131,16 @@ foreach entry $chain_order {
   set half [expr {$size / 2}]
   set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
   set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  set start [list [port_x scan_in\[$chain\]] 0 ""]
-  set end [list [port_x scan_out\[$chain\]] 0 ""]
+  set start [list [port_x scan_in\[$chain\]] 0 "" ""]
+  set end [list [port_x scan_out\[$chain\]] 0 "" ""]
   if {[lindex $start 0] <= [lindex $end 0]} {
     set path [concat [list $start] $west $east [list $end]]
   } else {
     set path [concat [list $start] [lreverse $east] [lreverse $west] [list $end]]
   }
-  set initial_length [path_length $path]
-  set path [shorten $path 20]
-  set length [path_length $path]
+  lassign [path_length $path] initial_length initial_crossings
+  set path [shorten $path 20 $crossing_penalty]
+  lassign [path_length $path] length crossings
 
   # Drive the strip's scan enables from one buffer at its centre
   # Each strip gets its own enable net, so repair starts from sixteen local
@@ -188,10 +207,11 @@ foreach entry $chain_order {
     -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain
 
   set total_length [expr {$total_length + $length}]
-  puts [format "Stitch: chain %2d  %4d flops  %7.1f um (%.1f um before 2-opt)" \
-    $chain $size [expr {double($length) / $dbu}] [expr {double($initial_length) / $dbu}]]
+  set total_crossings [expr {$total_crossings + $crossings}]
+  puts [format "Stitch: chain %2d  %4d flops  %7.1f um, %d links between clock nets (%.1f um and %d before 2-opt)" \
+    $chain $size [expr {double($length) / $dbu}] $crossings [expr {double($initial_length) / $dbu}] $initial_crossings]
 }
-puts [format "Stitch: %.1f um of chain wiring in all" [expr {double($total_length) / $dbu}]]
+puts [format "Stitch: %.1f um of chain wiring in all, %d links between clock nets" [expr {double($total_length) / $dbu}] $total_crossings]
 
 # Join the test enable of every leaf clock gate to scan_en
 # Synthesis ties SE low on the gates it infers from register enables. Left
