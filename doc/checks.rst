@@ -151,3 +151,71 @@ plus one pitch of its centre line, since the next track is lost to the wide
 wire's spacing. The share is the taken track length over all track length
 across the core.
 
+
+Fault tests
+-----------
+
+Every check in this guide has been seen to fail on a bad input, and so has
+the platform check (``scripts/check_stack.tcl``), which ``make platform``
+runs after it builds the seven-metal platform. The bad inputs stand as
+``[[fault]]`` entries at the end of ``signoff/celadon_fmt.toml``, with their
+patches and scripts in ``tests/faults/``. The sign-off command runs each
+entry's check on a copy of the project and its build, where it must pass.
+It then plants the fault in a second copy, where the check must exit
+non-zero and print the text that the entry names. The six entries on the
+routed build carry ``release = true`` and run only in a release, because the
+idle power check alone takes about 6 minutes on each copy. The other three
+run in every full sign-off run, and you can run them alone with::
+
+    signoff run signoff/celadon_fmt.toml --only faults
+
+=============  ===========================  ================================  ==============================================
+Check          Fault                        Bad input                         Failure seen
+=============  ===========================  ================================  ==============================================
+Platform       ``stack_keeps_v7``           the platform script keeps V7      ``still names a removed layer in 'LAYER V7'``,
+                                                                              and the same in the layer map and
+                                                                              ``setRC.tcl`` (9 problems)
+Floorplan      ``bank_macro_turned``        ``u_bank_h0_b0`` turned from MY   ``FAIL bank_pair_0: west R0, east R0``, the
+                                            to R0 in place, on the placed     other 61 items pass
+                                            database
+Reset          ``reset_marker_unmasked``    ``m_axis_tlast`` no longer        ``m_axis_tlast is unknown`` in the three
+                                            masked by ``port_quiet`` in the   cycles after ``E0``, in both runs
+                                            RTL
+Skew           ``early_clock_sink``         one merger flop's clock pin       ``skew 491.6 ps at SS exceeds 80 ps``, with
+                                            moved onto ``clk_root``, the      that flop at 88.8 ps
+                                            clock mux output
+SLVT           ``slvt_everywhere``          every RVT cell swapped to its     ``SLVT is 76.7% of cells, limit 32%``
+                                            SLVT twin
+Utilization    ``doubled_hold_buffers``     an unconnected twin of each of    ``utilization 52.3% lies outside 46% to 51%``
+                                            the 11,163 hold buffers
+Idle power     ``open_root_gates``          the enables of the nine root      ``idle power is 22.1% of full load, limit
+                                            gates tied high in the final      15%`` (8.73 mW idle, 39.59 mW at full load)
+                                            netlist
+GDS layers     ``gds_shape_on_m8``          a 1 um square on M8 (80/0) in     ``1 shapes above M7``
+                                            the top cell
+Scan shift     ``unclocked_scan_flop``      the clock pin of one lane flop    392 mismatches on chain 1, and ``the
+                                            disconnected in the routed        simulation found chains that do not shift``
+                                            database
+=============  ===========================  ================================  ==============================================
+
+The failures in the table come from ``signoff run signoff/celadon_fmt.toml
+--only faults`` on the final build of run full_r1 (``runs/full_r1.rst``),
+with the check scripts of the present checkout. Every clean copy passed
+(skew 41.5 ps at SS, SLVT 17.6%, utilization 50.2%, idle power 3.3%, 62
+floorplan items, 16 chains shifted), and all nine faults were caught in
+809 s. Because ``--release`` runs every check and does not combine with
+``--only``, the release flags were taken out of a copy of the configuration
+for that run. Note that a build folder over 3 GB is copied without its
+large files, so each entry lists the built files that it reads under
+``needs``. The build of that run was copied whole (2.2 GB), so that case was
+not tried.
+
+Some checks also failed on real layouts before these entries existed. The
+skew check gave 161.6 ps at SS on route_r1 (``runs/route_r1.rst``). Its
+shape-table order check failed by 33.9 ps at SS on route_r2, and by 4.8 and
+9.6 ps at TT and FF on full_r1. The floorplan check failed at 22.5% of M7
+tracks on a trial grid with M7 straps every 6 um (commit ``d50eecd``). The
+reset simulation found ``m_axis_tuser`` and ``m_axis_tlast`` unknown for
+three cycles on the RTL before the markers were masked (commit
+``dce6750``), and ``reset_marker_unmasked`` plants the ``m_axis_tlast`` half
+of that fault again.

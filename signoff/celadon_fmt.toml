@@ -73,3 +73,73 @@ max = 245.38
 figure = "die_height_um"
 min = 163.61
 max = 163.63
+
+# Faults for the project's own checks
+# Each plants one bad input in the copy and names the line that the check
+# prints for it. The routed ones are slow and run only with --release.
+[[fault]]
+name = "stack_keeps_v7"
+patch = "tests/faults/stack_keeps_v7.patch"
+command = "tclsh flow/platform/reduce_stack.tcl build/platform/asap7_7m && tclsh scripts/check_stack.tcl build/platform/asap7_7m"
+says = "still names a removed layer"
+
+[[fault]]
+name = "bank_macro_turned"
+build = "openroad -no_init -exit tests/faults/bank_macro_turned.tcl"
+command = "env PLACED_DB=build/pnr/7_dplace.odb openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl"
+says = "FAIL bank_pair_0: west R0"
+needs = ["build/pnr/7_dplace.odb"]
+
+[[fault]]
+name = "reset_marker_unmasked"
+patch = "tests/faults/reset_marker_unmasked.patch"
+command = "tclsh tests/reset/run_reset_xcheck.tcl -work build/reset_check_fault"
+says = "m_axis_tlast is unknown"
+
+[[fault]]
+name = "early_clock_sink"
+build = "openroad -no_init -exit tests/faults/early_clock_sink.tcl"
+command = "env PLATFORM_DIR=build/platform/asap7_7m SKEW_DB=build/be/final.odb SKEW_CORNER=SS SKEW_SPEF=build/be/final_SS.spef openroad -no_init -exit scripts/check_skew.tcl"
+says = "exceeds 80 ps"
+needs = ["build/be/final.odb", "build/be/final_SS.spef", "build/platform/asap7_7m/lib/NLDM/*"]
+release = true
+
+[[fault]]
+name = "slvt_everywhere"
+build = "openroad -no_init -exit tests/faults/slvt_everywhere.tcl"
+command = "env CHECK_DB=build/be/final.odb openroad -no_init -exit scripts/check_slvt.tcl"
+says = "FAIL: SLVT is"
+needs = ["build/be/final.odb"]
+release = true
+
+[[fault]]
+name = "doubled_hold_buffers"
+build = "openroad -no_init -exit tests/faults/doubled_hold_buffers.tcl"
+command = "env CHECK_DB=build/be/final.odb openroad -no_init -exit scripts/check_utilization.tcl"
+says = "FAIL: utilization"
+needs = ["build/be/final.odb"]
+release = true
+
+[[fault]]
+name = "open_root_gates"
+build = "tclsh tests/faults/open_root_gates.tcl"
+command = "tclsh scripts/idle_power.tcl -work build/idle_power_fault build/be/final.v build/be/final.odb build/be/final_TT.spef"
+says = "IDLE POWER FAIL: idle power is"
+needs = ["build/be/final.v", "build/be/final.odb", "build/be/final_TT.spef"]
+release = true
+
+[[fault]]
+name = "gds_shape_on_m8"
+build = "${PYTHON_EXE:-python3} tests/faults/gds_shape_on_m8.py"
+command = "${PYTHON_EXE:-python3} scripts/check_gds_layers.py build/be/final.gds"
+says = "shapes above M7"
+needs = ["build/be/final.gds"]
+release = true
+
+[[fault]]
+name = "unclocked_scan_flop"
+build = "openroad -no_init -exit tests/faults/unclocked_scan_flop.tcl"
+command = "env DATABASE=build/be/final.odb NETLIST_OUT=build/be/scan_netlist.v openroad -no_init -exit flow/pnr/write_netlist.tcl && tclsh tests/scan/run_scan_shift.tcl -work build/scan_check_fault build/be/scan_netlist.v"
+says = "chains that do not shift"
+needs = ["build/be/final.odb"]
+release = true

@@ -1,0 +1,21 @@
+# Deliberate test bug: one scan flop without a clock
+
+# Read the routed database
+read_db build/be/final.odb
+set block [ord::get_db_block]
+
+# Disconnect the clock pin of one lane flop, leaving its chain links intact
+set cut ""
+foreach inst [$block getInsts] {
+  if {[string match u_lanes/* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] disconnect
+    set cut [$inst getName]
+    break
+  }
+}
+if {$cut eq ""} {
+  puts "fault: no lane flop found"
+  exit 1
+}
+puts "fault: $cut/CLK disconnected"
+write_db build/be/final.odb
