@@ -135,9 +135,13 @@ Script                               Measures                                   
 ``scripts/check_floorplan.tcl``      outline, macro places and orientations, pin     every item holds, and the supply takes at most
                                      edges, keep-outs, scan chains and enables,      15% of M6 tracks and 20% of M7 tracks
                                      routing layers, supply straps on M6 and M7
-``scripts/check_skew.tcl``           rising arrival of ``clk`` at every flop and     the spread is at most 80 ps, and each shape
-                                     SRAM clock pin without derates, one corner a    table is clocked no later than the earliest
-                                     session, with the corner's SPEF                 lane flop
+``scripts/check_skew.tcl``           rising arrival of ``clk`` at every flop and     the spread is at most 80 ps
+                                     SRAM clock pin without derates, one corner a
+                                     session, with the corner's SPEF. It also
+                                     reports insertion from the clock mux (minimum,
+                                     maximum and their share by tree, gates,
+                                     balancing, trim and wire), and the shape
+                                     tables' arrival against the earliest lane flop
 ``scripts/check_slvt.tcl``           SLVT cells among all standard cells             at most 32%
 ``scripts/check_utilization.tcl``    cells and macros over the core, without fill,   between 46% and 51%, the frozen 47% plus the
                                      decap and taps                                  clock tree and repair buffers
@@ -145,6 +149,12 @@ Script                               Measures                                   
 ``scripts/idle_power.tcl``           standard-cell power of an idle window against   at most 15%
                                      the workload's, from Verilator activity
 ===================================  ==============================================  ===============================================
+
+The skew script no longer judges the order of the shape-table and lane
+clocks. That rule stood in for the steering stage's missing margin while the
+table read fed the steering logic directly. The steering stage now starts
+from the registered table word, and sign-off setup at SS holds it with the
+derived SRAM derates, so the order is only reported.
 
 A strap takes every track whose centre lies within half the strap's width
 plus one pitch of its centre line, since the next track is lost to the wide

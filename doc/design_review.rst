@@ -7,7 +7,11 @@ fault that a failing case showed, with the fix that the specification now
 carries and the test or run that covers it. Rows 1 to 9 come from the first
 review of the plan, rows 10 to 12 from a second reading of the plan, and row
 13 from working the output pipeline cycle by cycle while writing the
-specification.
+specification. Rows 14 to 17 come from a reading of run full_r1's
+constraints, records and scripts. Rows 18 to 20 come from the review of the
+change that registers the shape-table word, which worked load, swap and
+block sequences, resets and the budgets through the changed pipeline in a
+simulation of its own.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +133,75 @@ specification.
        with the stage-9 and stage-10 registers holding their beat while the
        queue is full.
      - Bench run ``test=workload`` (rate and turnaround goals).
+   * - 14
+     - The SRAM views are typical only (218 ps read), and a flat 10% derate
+       made the table read 240 ps at SS. Scaled like the kit's own flop
+       (1.44 at SS), with the 5% variation, it is 329 ps, and full_r1's
+       steering stage then misses setup at SS by 41.9 ps.
+     - serious
+     - The SRAM derates (1.51 late, 0.71 early) are derived in the
+       specification, section Budgets, and every mode's constraints carry
+       them. The table word is registered at the end of stage 2, so the
+       steering stage starts from a flop, and the turnaround stays at 12
+       cycles. The order of the table and lane clocks is reported, not
+       judged.
+     - Sign-off setup at SS in run full_r2, and the bench's turnaround
+       goal.
+   * - 15
+     - Run full_r1 holds 12,744 hold buffers, a fifth of its cells, with no
+       record of where. They serve 992 SRAM inputs (1,298 buffers), 5,273
+       scan shift paths (6,838) and 3,051 functional paths (1,641), and most
+       repaired endpoints end 25 to 50 ps above the check at FF.
+     - serious
+     - The hold margin at global routing is the 10 ps that hold lost from
+       there to sign-off, not 25 ps. The kit's hold cells HB1xp67 to
+       HB4xp67 are allowed. Scan stitching prices a link between clock nets,
+       and the SRAMs are clocked 20 ps ahead of the flops.
+     - ``scripts/report_hold.tcl`` on runs full_r1 and full_r2, with the
+       before-and-after table in the run record.
+   * - 16
+     - Clock insertion is 450 to 492 ps at SS in run full_r1. The tree
+       builder's latency balancing (73 buffers, up to 370 ps on one path)
+       and the trim (1,906 buffers) raised every group toward the latest,
+       so most of the tree lies below the common point.
+     - serious
+     - The balancing chains are removed and the trim balances on timed
+       arrivals from a target taken once, first at the unit gates. Leaf
+       gates whose registers spread wider than 80 um are split by
+       placement. The skew script reports insertion and its contributors
+       at every corner.
+     - Skew script on run full_r2 at SS, TT and FF.
+   * - 17
+     - The ECO stage's repair path had never run, and its reroute of every
+       net was untried.
+     - minor
+     - The stage repairs on the extracted layout and routes again only the
+       nets whose pins changed. It ran on full_r1's routed database with
+       the derived SRAM derates (run eco_r1).
+     - Run eco_r1, and the ECO stage of run full_r2.
+   * - 18
+     - A load shape command accepted at ``E0`` is written at ``E0 + 1``, and
+       one waiting behind block 0 for a free buffer half can be lost or
+       written depending on when the half comes free, while the documents
+       said a command accepted at ``E0`` is discarded and gave a window of
+       two cycles.
+     - minor
+     - The specification and the interface description now state which
+       loads are written and which may or may not be.
+     - The review's simulation. The bench loads the shapes again after
+       every reset, so it does not depend on the window.
+   * - 19
+     - The first budget for the table read (about 560 ps) left out clock
+       derate, skew and data derate, and the new path from the input
+       register to the table pins had no row.
+     - minor
+     - The table read is budgeted at about 430 ps and the table address at
+       about 660 ps, both at SS.
+     - Sign-off setup at SS in run full_r2.
+   * - 20
+     - A flop that kept the active-table flag for the table word's select in
+       stage 2 always equals the flag itself, since one beat leaves the
+       input register per cycle.
+     - minor
+     - The flop is removed and the select uses the flag.
+     - Bench, coverage and mutants on the changed RTL.

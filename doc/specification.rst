@@ -407,9 +407,30 @@ reset. The input register and the ``s_axis_tready`` flop stay on the ungated
 clock, so the first block after idle is never lost. The shape tables' clock
 pins hang on the front end's branch, each beside a leaf buffer of that
 branch. Leaf gates from register enables come from Yosys's ``clockgate``
-pass at synthesis. Every clock gate and the clock
-mux stand behind wrappers (``fmt_clock_gate``, ``fmt_clock_mux``), as do the
-SRAMs (``fmt_sram_128x64``, ``fmt_sram_256x128``).
+pass at synthesis. Every clock gate and the clock mux stand behind wrappers
+(``fmt_clock_gate``, ``fmt_clock_mux``), as do the SRAMs
+(``fmt_sram_128x64``, ``fmt_sram_256x128``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from BUFx4, BUFx8 and BUFx12f cells and routed on M4 to
+M7. Synthesis gives one leaf gate to each register enable, however far
+apart its registers lie, and the tile writer's data registers sit at all
+four channel mouths. A leaf gate whose registers spread wider than 80 um is
+therefore split before the tree is built, with a copy for each further
+80 um, each copy placed among its own registers and driven by the gate's
+clock, enable and test enable.
+
+The tree builder's own latency balancing is removed, and the groups are
+balanced on timed arrivals at SS instead. The target is the 98th percentile
+of the flop groups' mean arrivals, taken once. Each unit gate is delayed
+first by what every group below it needs, so that most of the delay is
+shared, and each leaf group then gets BUFx2 cells until it lies within
+50 ps below the target. The SRAM clock pins are held 20 ps below that
+window, because every SRAM input needs 50 ps of hold and the read paths
+have room. The window, the lead and the trim's 15 ps steps stay inside the
+80 ps skew limit.
 
 Floorplan
 ---------
@@ -477,21 +498,31 @@ Budgets
 ==================  ==================================  ==========================================
 Item                Budget                              Basis
 ==================  ==================================  ==========================================
-Table address       about 660 ps of logic and wire      943 - 28 uncertainty - 60 clock-to-output
-(stage 1)           at SS                               - 50 SRAM setup - 25 clock derate, less
-                                                        5% data derate and up to 80 ps of skew
-Table read          about 430 ps of wire and select     943 - 28 uncertainty - 329 SRAM
-(stage 2)           at SS, an estimate                  clock-to-output - 30 setup - 25 clock
-                                                        derate, less 5% data derate and up to
+Table address       about 660 ps of logic and wire      943 less 28 uncertainty, 60 clock-to-
+(stage 1)           at SS                               output, 50 SRAM setup and 25 clock
+                                                        derate, then 5% data derate and up to
                                                         80 ps of skew
-Steering (stage 3)  about 680 ps of logic and wire      943 - 28 uncertainty - 60 clock-to-output
-                    at SS                               - 30 setup - 25 clock derate, less 5%
-                                                        data derate and up to 80 ps of skew
+Table read          about 430 ps of wire and select     943 less 28 uncertainty, 329 SRAM clock-
+(stage 2)           at SS, an estimate                  to-output, 30 setup and 25 clock derate,
+                                                        then 5% data derate and up to 80 ps of
+                                                        skew
+Steering (stage 3)  about 680 ps of logic and wire      943 less 28 uncertainty, 60 clock-to-
+                    at SS                               output, 30 setup and 25 clock derate,
+                                                        then 5% data derate and up to 80 ps of
+                                                        skew
 Input stream        380 ps in, 380 ps out on TREADY     the writers are adjacent
 Output stream       470 ps out, 470 ps in on TREADY     the DMA is across the die
 Turnaround          12 of 14 cycles                     pipeline table
 Clock skew          80 ps over every flop and SRAM      project script, each corner
                     clock pin
+Clock insertion     about 300 ps at SS from the mux     every 100 ps of tree below the common
+                    to the sinks                        point costs about 10 ps of setup and of
+                                                        hold under 5% OCV. A BUFx12 tree on M5
+                                                        reaches about 300 ps at this size, and
+                                                        nested gates add a gate and a tree level
+Hold                50 ps at each SRAM input, every     the library's flat hold check. The
+                    corner. Margin at global routing    margin is the hold lost between global
+                    10 ps                               routing and sign-off in run full_r1
 SLVT                at most 32% of cells, plan 20%      project script
 Static IR drop      3% per rail                         sign-off, at the workload's power
 Cells               about 50,000                        logic, scan, hold and repair buffers
