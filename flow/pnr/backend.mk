@@ -45,9 +45,10 @@ $(BE)/12_detail_route.odb: $(BE)/detail_route.hash
 
 # Timing ECO on the routed database
 eco: $(BE)/13_eco.odb
-$(BE)/eco.hash: $(BE)/12_detail_route.odb flow/pnr/eco.tcl flow/pnr/corners.tcl flow/pnr/backend_settings.tcl $(PNR_COMMON) FORCE
+$(BE)/eco.hash: $(BE)/12_detail_route.odb flow/pnr/eco_time.tcl flow/pnr/eco.tcl flow/pnr/corners.tcl flow/pnr/backend_settings.tcl $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/13_eco.odb: $(BE)/eco.hash
+	$(call run_backend,eco_time)
 	$(call run_backend,eco)
 
 # Database, DEF, netlist, SDC, abstract and SPEF

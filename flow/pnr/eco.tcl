@@ -1,6 +1,5 @@
 # Timing ECO on the routed database
 
-set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
@@ -10,7 +9,6 @@ read_db $results/12_detail_route.odb
 set block [ord::get_db_block]
 
 # Pass the database on as it is
-# It is written before any extraction, which drops the router's patches.
 # A repair below writes it again.
 write_db $results/13_eco.odb
 
@@ -19,29 +17,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source [file join [file dirname [info script]] backend_settings.tcl]
 
-# Time the routed wires
-# The cuts get the platform's resistance, as in the final stage. This
-# extraction gave sign-off's slack to 0.1 ps on route_r2.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# Time the routed wires from their extraction
+foreach corner {SS FF} {
+  read_spef -corner $corner $results/eco_before.spef
 }
-define_process_corner -ext_model_index 0 rcx
-
-# Extract and report both corners
-proc time_layout {spef label} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-  puts "ECO: $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_checks -path_delay max -group_path_count 5 -format end -digits 1
-  report_checks -path_delay min -group_path_count 5 -format end -digits 1
-}
-time_layout $results/eco_before.spef before
+puts "ECO: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
 # Stop when nothing misses
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -130,4 +115,3 @@ if {$antenna_violations > 0} {
 }
 
 write_db $results/13_eco.odb
-time_layout $results/eco_after.spef after
