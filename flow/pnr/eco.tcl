@@ -67,10 +67,10 @@ foreach inst $locked {
 detailed_placement
 check_placement -verbose
 
-# Clear the wires of every net whose pins changed
+# Find the nets whose pins changed
 # A resized cell has new pin shapes, and a new or removed cell changes
-# its nets' pins, so only those nets are routed again. A swap between
-# flavours (L, R, SL) keeps the cell's layout and needs no new wires.
+# its nets' pins. A swap between flavours (L, R, SL) keeps the cell's
+# layout and needs no new wires.
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -90,21 +90,36 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
-set cleared 0
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
+puts "ECO: [dict size $changed_nets] nets changed"
+
+# Keep the wires when only flavours changed
+if {[dict size $changed_nets] == 0} {
+  fill_rows
+  write_db $results/13_eco.odb
+  puts "ECO: flavour swaps only, the wires are kept"
+  exit
 }
-puts "ECO: [dict size $changed_nets] nets changed, $cleared wires cleared"
+
+# Route the changed nets globally
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 if {[file exists $reports/congestion_eco.rpt] && [file size $reports/congestion_eco.rpt] > 0} {
   error "ECO: global routing left overflow, see $reports/congestion_eco.rpt"
 }
-
-# Fill the rows again and route the changed nets
 fill_rows
+
+# Route every signal net again in detail, on the kept guides
+# Routed around the old wires, the router stopped on a pin without an
+# access point (DRT-1231) on a net that the repair had not touched, in
+# two trials on run full_r1's database (run eco_r1). With every signal
+# wire cleared it routes as the detail route stage does.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO: $cleared signal wires cleared"
 detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed]} {
   error "ECO: nets are left unrouted"
