@@ -28,14 +28,75 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
+# Find the latest rising arrival of clk at a pin
+# Only the propagated clock counts, with the SDC's derates.
+proc clock_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]]} {
+      set arrival [$path arrival]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "ECO: clk does not reach [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui $latest]
+}
+
+# Group the clock sinks by their driver
+# Sinks are flop and SRAM clock pins. The result holds each driver's sink
+# pins and earliest arrival, and the latest arrival of all.
+proc sink_groups {} {
+  set pins [dict create]
+  set earliest [dict create]
+  set latest 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      set pin_name CLK
+    } elseif {[$master isBlock]} {
+      set pin_name clk
+    } else {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$pin_name]
+    set driver [[[[$inst findITerm $pin_name] getNet] getFirstOutput] getInst]
+    set arrival [clock_arrival $pin]
+    dict lappend pins [$driver getName] $pin
+    if {![dict exists $earliest [$driver getName]] || $arrival < [dict get $earliest [$driver getName]]} {
+      dict set earliest [$driver getName] $arrival
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $pins $earliest $latest]
+}
+
+# Measure the skew at SS
+# The tree step trims on placement estimates. In run full_r5 the extracted
+# tree reached long trunks 30 to 70 ps earlier than estimated and buffer
+# chains about as estimated, so skew grew from 52 to 83.8 ps at SS. The
+# groups are balanced again here when the spread exceeds 60 ps, which
+# leaves room below the 80 ps limit. Arrivals carry the 5% late derate.
+set skew_goal [expr {60.0 * 1.05}]
+lassign [sink_groups] group_pins group_earliest latest
+set earliest [tcl::mathfunc::min {*}[dict values $group_earliest]]
+set skew [expr {$latest - $earliest}]
+puts [format "ECO: clock arrivals at SS from %.1f to %.1f ps, derated" $earliest $latest]
+
 # Stop when nothing misses
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
-  puts [format "ECO: setup %.1f ps and hold %.1f ps need no change" $setup_slack $hold_slack]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $skew <= $skew_goal} {
+  puts [format "ECO: setup %.1f ps, hold %.1f ps and skew %.1f ps need no change" $setup_slack $hold_slack $skew]
   exit
 }
-puts [format "ECO: setup %.1f ps and hold %.1f ps, repairing" $setup_slack $hold_slack]
+puts [format "ECO: setup %.1f ps, hold %.1f ps and skew %.1f ps, repairing" $setup_slack $hold_slack $skew]
 
 # Note each cell's master and each net's pin count
 set masters [dict create]
@@ -59,8 +120,53 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Delay the early clock groups
+# Each early group's sinks get a buffer of their driver's master, and a
+# chain of BUFx2 cells, about 15 ps each at SS, in front of it, so that the
+# driver's other loads keep their timing and the sinks keep their slew.
+set delayed 0
+if {$skew > $skew_goal} {
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {driver group_earliest_arrival} $group_earliest {
+    set need [expr {$latest - $skew_goal - $group_earliest_arrival}]
+    if {$need <= 0.0} {
+      continue
+    }
+    set count [expr {int(ceil($need / (15.0 * 1.05)))}]
+    set load_pins [dict get $group_pins $driver]
+    set driver_master [[[$block findInst $driver] getMaster] getName]
+    set buffer_master [expr {[string match BUF* $driver_master] ? $driver_master : "BUFx8_ASAP7_75t_L"}]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $load_pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {double($sum_x) / [llength $load_pins] / $dbu}] [expr {double($sum_y) / [llength $load_pins] / $dbu}]]
+    for {set step 0} {$step < $count} {incr step} {
+      incr delayed
+      insert_buffer -buffer_cell [expr {$step == 0 ? $buffer_master : "BUFx2_ASAP7_75t_L"}] -load_pins $load_pins -location $location \
+        -buffer_name clkdelay_eco_$delayed -net_name clknet_delay_eco_$delayed
+      set load_pins [get_pins clkdelay_eco_$delayed/A]
+    }
+    puts [format "ECO: %d buffers in front of the sinks of %s, %.1f ps early" $count $driver $need]
+  }
+}
+puts "ECO: $delayed clock delay buffers"
+
+# Read the constraints again, so that the port delays follow the new mean
+# clock arrival
+if {$delayed > 0} {
+  read_sdc $::env(SDC_FILE)
+}
+
+# Repair setup and hold
+# Hold keeps a 5 ps margin. In run full_r5 a repair to 2 ps left input
+# ports 6.5 ps short at sign-off, after routing moved the mean arrival.
 repair_timing -setup -setup_margin 2 -skip_pin_swap
-repair_hold 2
+repair_hold 5
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
