@@ -121,6 +121,7 @@ $(PNR)/7_dplace.odb: $(PNR)/dplace.hash
 
 # Clock tree, routing and hand-off views
 include flow/pnr/backend.mk
+include flow/pnr/handoff.mk
 
 # Reference model and vectors
 vectors:
@@ -170,6 +171,8 @@ signoff: backend
 	env DATABASE=$(BE)/final.odb NETLIST_OUT=$(BE)/scan_netlist.v \
 	  openroad -no_init -exit -log $(BE)/scan_netlist.log flow/pnr/write_netlist.tcl || status=1; \
 	tclsh tests/scan/run_scan_shift.tcl -work $(abspath $(BUILD))/scan_check_final $(BE)/scan_netlist.v || status=1; \
+	$(MAKE) --no-print-directory readback || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -36,6 +36,23 @@ write_sdc -no_timestamp $results/final.sdc
 # Write the abstract
 write_abstract_lef -bloat_occupied_layers $results/final.lef
 
+# Widen the obstructions to the outline
+# -bloat_occupied_layers covers the bounding box of the block's shapes,
+# which ends 2.1 um below the north edge.
+set stream [open $results/final.lef]
+set lef [read $stream]
+close $stream
+set obstructions [string first "\n  OBS\n" $lef]
+if {![regexp {SIZE (\S+) BY (\S+) ;} $lef -> width height] || $obstructions < 0} {
+  error "Finish: the abstract has no size or no obstructions"
+}
+set pins [string range $lef 0 $obstructions]
+set rest [string range $lef [expr {$obstructions + 1}] end]
+regsub -all {RECT  0 0 \S+ \S+ ;} $rest "RECT  0 0 $width $height ;" rest
+set stream [open $results/final.lef w]
+puts -nonewline $stream $pins$rest
+close $stream
+
 # Give the cuts their resistance
 # The technology LEF has none, and the extraction rules hold none either.
 # Values in ohms per cut, from the platform's set_layer_rc.

@@ -43,4 +43,24 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 write_timing_model -library_name celadon_fmt_$corner -cell_name celadon_fmt $results/celadon_fmt_$corner.lib
+
+# Declare the supply pins
+# write_timing_model writes VDD and VSS as signal inputs.
+set lib_file $results/celadon_fmt_$corner.lib
+set stream [open $lib_file]
+set text [read $stream]
+close $stream
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts]} {
+  error "Timing model: no nominal voltage in $lib_file"
+}
+regsub {\n  nom_voltage[^\n]*\n} $text "&  voltage_map(VDD, $volts);\n  voltage_map(VSS, 0.0);\n" text
+foreach {pin type} {VDD primary_power VSS primary_ground} {
+  if {![regsub [format {pin\("%s"\) \{[^\}]*\}} $pin] $text \
+      [format "pg_pin(\"%s\") {\n      voltage_name : %s;\n      pg_type : %s;\n    }" $pin $pin $type] text]} {
+    error "Timing model: no pin $pin in $lib_file"
+  }
+}
+set stream [open $lib_file w]
+puts -nonewline $stream $text
+close $stream
 puts "Timing model: wrote $results/celadon_fmt_$corner.lib"
