@@ -248,6 +248,68 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: $removed balancing buffers removed"
 
+# Split wide leaves
+# The tree builder's clustering left leaf nets of up to 14 flops spread
+# over 90 um in the tile writer, and their clock pins reached 75 ps of
+# slew at TT in run full_r5, over the 60 ps limit. A leaf buffer whose
+# sinks span more than 50 um gets a copy on its own input, which takes the
+# far half of the sinks, so the leaf keeps its depth.
+set split_leaf_span [expr {50 * $dbu}]
+set leaf_copies 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf_net [[$inst findITerm Y] getNet]
+  if {$leaf_net eq "NULL" || [$leaf_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set other_loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [concat [pin_centre $iterm] [list $iterm]]
+    } else {
+      incr other_loads
+    }
+  }
+  if {$other_loads > 0 || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$x_span + $y_span <= $split_leaf_span} {
+    continue
+  }
+  set sinks [lsort -integer -index [expr {$x_span >= $y_span ? 0 : 1}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set copy_net [odb::dbNet_create $block [$leaf_net getName]_copy]
+  $copy_net setSigType CLOCK
+  set copy [clock_buffer [$inst getName]_copy [[$inst getMaster] getName] [[$inst findITerm A] getNet] $copy_net 0 0]
+  foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] driver [list $inst $copy] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $part {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+      if {$driver eq $copy} {
+        [lindex $sink 2] disconnect
+        [lindex $sink 2] connect $copy_net
+      }
+    }
+    $driver setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+  }
+  incr leaf_copies
+  puts [format "CTS: %s split, %d sinks over %.0f x %.0f um" [$inst getName] [llength $sinks] \
+    [expr {double($x_span) / $dbu}] [expr {double($y_span) / $dbu}]]
+}
+puts "CTS: $leaf_copies leaf buffer copies"
+
 # Legalize the tree
 detailed_placement
 
