@@ -248,12 +248,54 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: $removed balancing buffers removed"
 
+# Move each leaf buffer to its flops
+# The tree builder left the tile writer's leaf buffers on its branch
+# points, up to 75 um from the flops they drive, and those clock pins
+# reached 75 ps of slew at TT in run full_r5, over the 60 ps limit. The
+# long wire belongs on the net above, which drives a few buffers.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf_net [[$inst findITerm Y] getNet]
+  if {$leaf_net eq "NULL" || [$leaf_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set flops 0
+  set other_loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [pin_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr flops
+    } else {
+      incr other_loads
+    }
+  }
+  if {$flops == 0 || $other_loads > 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $flops}]
+  set centre_y [expr {$sum_y / $flops}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > 20 * $dbu} {
+    $inst setLocation $centre_x $centre_y
+    incr moved_leaves
+  }
+}
+puts "CTS: $moved_leaves leaf buffers moved to their flops"
+
 # Split wide leaves
-# The tree builder's clustering left leaf nets of up to 14 flops spread
-# over 90 um in the tile writer, and their clock pins reached 75 ps of
-# slew at TT in run full_r5, over the 60 ps limit. A leaf buffer whose
-# sinks span more than 50 um gets a copy on its own input, which takes the
-# far half of the sinks, so the leaf keeps its depth.
+# A leaf buffer whose sinks span more than 50 um gets a copy on its own
+# input, which takes the far half of the sinks, so the leaf keeps its
+# depth and its slew.
 set split_leaf_span [expr {50 * $dbu}]
 set leaf_copies 0
 foreach inst [$block getInsts] {
