@@ -58,7 +58,7 @@ set_propagated_clock [all_clocks]
 # Read the parasitics
 if {$spef eq "estimate"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M7
   estimate_parasitics -placement
 } elseif {[catch {read_spef $spef} message]} {
   fail "reading $spef: $message"

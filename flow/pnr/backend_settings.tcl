@@ -1,10 +1,11 @@
 # Back-end settings
 
-# Estimate wires with the platform's values, and clock wires on M5
-# The platform's clock wire (51 ohm/um) is about M2. The tree is routed on
-# M4 to M7, and M5 has 19 ohm/um.
+# Estimate wires with the platform's values, and clock wires as M7
+# The platform's clock wire (51 ohm/um) is about M2. On run full_r7's
+# routed tree an M7 estimate matched extraction at SS to 1.1 ps on average
+# (5.0 ps deviation), where M5 read 43.5 ps late (10.2 ps deviation).
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M7
 
 # Route signals on M2 to M7 and the clock on M4 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7

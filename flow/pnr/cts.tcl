@@ -15,10 +15,11 @@ set ::clock_tree_built 0
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
-# Estimate clock wires on M5
+# Estimate clock wires as M7
 # The platform's clock wire (51 ohm/um) is about M2. The tree is routed on
-# M4 to M7, and M5 has 19 ohm/um.
-set_wire_rc -clock -layer M5
+# M4 to M7, and an M7 estimate matched its extraction best in run full_r7
+# (scripts/calibrate_clock_wires.tcl). The trim below balances on it.
+set_wire_rc -clock -layer M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Keep new cells to the platform's choice
