@@ -3,7 +3,7 @@
 # Estimate wires with the platform's values, and clock wires as M7
 # The platform's clock wire (51 ohm/um) is about M2. On run full_r7's
 # routed tree an M7 estimate matched extraction at SS to 1.1 ps on average
-# (5.0 ps deviation), where M5 read 43.5 ps late (10.2 ps deviation).
+# (5.0 ps deviation), where M5 read 42.2 ps late (10.1 ps deviation).
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M7
 

@@ -125,26 +125,27 @@ foreach inst [$block getInsts] {
 # Each early group's sinks get a buffer of their driver's master, and a
 # chain of BUFx2 cells, about 15 ps each at SS, in front of it, so that the
 # driver's other loads keep their timing and the sinks keep their slew.
+# They stand at the driver, which the tree step put beside its sinks. In
+# run full_r7 they were placed at the sinks' origins, which for an SRAM
+# is its far corner, and the wire back to the clock pin made that SRAM
+# the latest sink (592.6 ps at SS, against 529.2 ps before the ECO).
+# A group less than 5 ps early is left, since one buffer would overshoot
+# by more than it gains. In run full_r7, 58 of the 93 buffers went to
+# groups less than 5 ps early.
 set delayed 0
 if {$skew > $skew_goal} {
   set dbu [$block getDbUnitsPerMicron]
   dict for {driver group_earliest_arrival} $group_earliest {
     set need [expr {$latest - $skew_goal - $group_earliest_arrival}]
-    if {$need <= 0.0} {
+    if {$need < 5.0} {
       continue
     }
-    set count [expr {int(ceil($need / (15.0 * 1.05)))}]
+    set count [expr {max(1, int(round($need / (15.0 * 1.05))))}]
     set load_pins [dict get $group_pins $driver]
     set driver_master [[[$block findInst $driver] getMaster] getName]
     set buffer_master [expr {[string match BUF* $driver_master] ? $driver_master : "BUFx8_ASAP7_75t_L"}]
-    set sum_x 0
-    set sum_y 0
-    foreach pin $load_pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set location [list [expr {double($sum_x) / [llength $load_pins] / $dbu}] [expr {double($sum_y) / [llength $load_pins] / $dbu}]]
+    lassign [[$block findInst $driver] getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     for {set step 0} {$step < $count} {incr step} {
       incr delayed
       insert_buffer -buffer_cell [expr {$step == 0 ? $buffer_master : "BUFx2_ASAP7_75t_L"}] -load_pins $load_pins -location $location \
