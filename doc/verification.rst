@@ -242,18 +242,21 @@ Runs
      - Where requests meet
      - 10, 13
    * - ``+test=reset +seed=1``, ``+seed=2`` and ``+seed=3``
-     - Seven segments, each a case played from reset with the shapes loaded
-       again: a one-cycle reset at a random cycle in mixed traffic, a reset
+     - Nine segments, each a case played from reset with the shapes loaded
+       again unless it says otherwise: a one-cycle reset at a random cycle in mixed traffic, a reset
        of one to four cycles late in the config case (after a geometry
        command), mixed played to the end with a one-cycle reset in the idle
        time after it, a reset that lands on the first acceptance after the
        previous one, a reset of one to three cycles while the DMA has held
        the last beat of a line for zero to three cycles, the same while it
-       holds the first beat of a strip, and a last case played to the end. Transfers are offered
+       holds the first beat of a strip, the loads, swap and one further load of
+       case mixed followed by a reset of two to four cycles, mixed's blocks
+       after a swap with no loads, and a last case played to the end. Transfers are offered
        on both streams around every assertion and release.
      - The reset window at the ports, first acceptance at ``E1 + 4``, no
        beat of a lost strip, ``S``, ``T`` and the frame count back at their
-       reset values, and correct strips after every reset.
+       reset values, correct strips after every reset, and shape tables kept
+       across a reset.
      - Reset
      - 2, 5
    * - ``+test=scan``
@@ -285,6 +288,26 @@ stuck at 0 in its mask). The bench then checked only ``s_axis_tready`` and
 DMA holds a beat that carries a marker. On copies of the RTL with either
 marker unmasked, all three reset runs fail, and the unchanged RTL passes.
 The last pass of full_r1 caught that mutant and left only the one below.
+
+A later draw left a survivor in the front end, the ``beat_pop && beat_command``
+term of ``shape_load`` stuck at 1. The shadow table is then enabled whenever
+the beat at the input register's output has opcode 2 in its low nibble,
+whether it is valid or not. A block with that nibble only reads the shadow
+table, and a stale load only writes its word again into the table that
+already took it, except in reset. Reset makes table A active while the last
+load, written into table A with table B active, still sits in the input
+register, and from the second reset cycle on the front end writes it into
+table B. The specification keeps both tables' contents across a reset, so
+the reset runs now play two more segments, which the bench derives from case
+mixed. The first plays the loads and the swap and then loads an inverted copy
+of the first shape that a block of mixed reads, and ``rst_n`` falls 20 to 80
+cycles later for two to four cycles. The second swaps without loading and
+plays the blocks of mixed, which must decode from table B as it was before
+the reset. On a copy of the RTL with this change all three reset runs fail
+from the first beat of strip 0, and the unchanged RTL passes. With a
+one-cycle reset the copy passes, because the front end is then clocked only
+on the edge that makes table A active. The sign-off mutant draw then caught
+the mutant in ``+test=reset +seed=3``.
 
 One mutant of the tile writer cannot be seen at the ports: ``words_valid``
 set to 1 instead of 0 in reset. While the writer is in reset it then writes

@@ -9,11 +9,13 @@ module celadon_fmt_tb;
 
   localparam int CASE_MIXED = 0;
   localparam int CASE_CONFIG = 1;
-  localparam int CASES = 2;
+  localparam int CASE_KEEP_LOAD = 2;
+  localparam int CASE_KEEP_PLAY = 3;
+  localparam int CASES = 4;
   localparam int INPUT_DEPTH = 8192;
   localparam int OUTPUT_DEPTH = 4096;
   localparam int STRIP_DEPTH = 8;
-  localparam int SEGMENT_DEPTH = 8;
+  localparam int SEGMENT_DEPTH = 10;
   localparam int GAP_DEPTH = 4;
   localparam int BEATS_PER_LINE = 40;
   localparam int BEATS_PER_STRIP = 320;
@@ -74,6 +76,7 @@ module celadon_fmt_tb;
   int           case_output_base [0:CASES-1];
   int           case_strips [0:CASES-1];
   int           case_last_block [0:CASES-1][0:STRIP_DEPTH-1];
+  string        case_name [0:CASES-1];
 
   // Run settings
   string        test_name;
@@ -223,6 +226,7 @@ module celadon_fmt_tb;
     int input_last;
     int output_last;
     folder = {"tests/cases/", name};
+    case_name[number] = name;
     for (int k = 0; k < STRIP_DEPTH + 2; k++) begin
       params_memory[k] = '0;
     end
@@ -255,6 +259,92 @@ module celadon_fmt_tb;
       fail({"short or missing vector files in ", folder});
     end
     $display("case %s: %0d input beats, %0d strips", name, case_input_count[number], case_strips[number]);
+  endtask
+
+  // Derive two cases from mixed for the table retention check
+  // keep-load ends with an inverted copy of a shape that mixed reads, loaded into table A while table B is
+  // active. keep-play swaps and plays the blocks of mixed without loading, so after a reset it must decode
+  // from the table B that keep-load left, and a stray write of that load into table B in reset shows.
+  task automatic build_keep_cases(input int input_base);
+    int mixed_base;
+    int mixed_count;
+    int swap_index;
+    int block_index;
+    int block_number;
+    int load_index;
+    logic [127:0] data;
+    logic [6:0] address;
+    logic [127:0] load;
+    mixed_base = case_input_base[CASE_MIXED];
+    mixed_count = case_input_count[CASE_MIXED];
+
+    // Find the swap of mixed
+    swap_index = -1;
+    for (int k = 0; k < mixed_count && swap_index < 0; k++) begin
+      if (input_memory[mixed_base + k][128] && input_memory[mixed_base + k][3:0] == 4'd3) begin
+        swap_index = k;
+      end
+    end
+
+    // Find the first block after it that reads a shape
+    block_index = -1;
+    block_number = 0;
+    address = '0;
+    for (int k = swap_index + 1; k < mixed_count && swap_index >= 0 && block_index < 0; k++) begin
+      data = input_memory[mixed_base + k][127:0];
+      if (!input_memory[mixed_base + k][128]) begin
+        if (data[1:0] != 2'b00) begin
+          block_index = k;
+          address = {block_number >= 240, data[0] ? data[6:1] : data[7:2]};
+        end
+        block_number = (block_number + 1) % 360;
+      end
+    end
+
+    // Find the last load of that address before the swap
+    load_index = -1;
+    for (int k = 0; k < swap_index; k++) begin
+      data = input_memory[mixed_base + k][127:0];
+      if (input_memory[mixed_base + k][128] && data[3:0] == 4'd2 && {data[8], data[21:16]} == address) begin
+        load_index = k;
+      end
+    end
+    if (swap_index < 0 || block_index < 0 || load_index < 0) begin
+      fail("case mixed has no swap, no shaped block after it, or no load of that block's shape");
+      return;
+    end
+
+    // Write keep-load
+    case_name[CASE_KEEP_LOAD] = "keep-load";
+    case_input_base[CASE_KEEP_LOAD] = input_base;
+    case_input_count[CASE_KEEP_LOAD] = swap_index + 2;
+    case_output_base[CASE_KEEP_LOAD] = 0;
+    case_strips[CASE_KEEP_LOAD] = 0;
+    for (int k = 0; k <= swap_index; k++) begin
+      input_memory[input_base + k] = input_memory[mixed_base + k];
+    end
+    load = '0;
+    load[3:0] = 4'd2;
+    load[8] = address[6];
+    load[21:16] = address[5:0];
+    load[127:64] = ~input_memory[mixed_base + load_index][127:64];
+    input_memory[input_base + swap_index + 1] = {3'b000, 1'b1, load};
+
+    // Write keep-play
+    case_name[CASE_KEEP_PLAY] = "keep-play";
+    case_input_base[CASE_KEEP_PLAY] = input_base + swap_index + 2;
+    case_input_count[CASE_KEEP_PLAY] = mixed_count - swap_index;
+    case_output_base[CASE_KEEP_PLAY] = case_output_base[CASE_MIXED];
+    case_strips[CASE_KEEP_PLAY] = case_strips[CASE_MIXED];
+    for (int k = 0; k < case_strips[CASE_MIXED]; k++) begin
+      case_last_block[CASE_KEEP_PLAY][k] = case_last_block[CASE_MIXED][k] - swap_index;
+    end
+    input_memory[case_input_base[CASE_KEEP_PLAY]] = {3'b000, 1'b1, 128'd3};
+    for (int k = 1; k < case_input_count[CASE_KEEP_PLAY]; k++) begin
+      input_memory[case_input_base[CASE_KEEP_PLAY] + k] = input_memory[mixed_base + swap_index + k];
+    end
+    $display("cases keep-load and keep-play: shape %0d of plane %0d inverted in table A, read by beat %0d",
+             address[5:0], address[6], block_index - swap_index);
   endtask
 
   // Plan the run
@@ -300,7 +390,7 @@ module celadon_fmt_tb;
     end else if (test_name == "reset") begin
 
       // Mid-traffic resets, a reset while idle, and one on the first acceptance
-      segment_count = 7;
+      segment_count = 9;
       plan_segment(0, CASE_MIXED, pick(300, 1300), 1, -1);
       plan_segment(1, CASE_CONFIG, pick(1150, 1900), pick(1, 4), -1);
       plan_segment(2, CASE_MIXED, -1, 1, pick(20, 80));
@@ -312,7 +402,12 @@ module celadon_fmt_tb;
       plan_marker_hold(4, BEATS_PER_LINE * pick(0, 7) + BEATS_PER_LINE - 1, pick(0, 3));
       plan_segment(5, CASE_MIXED, -1, pick(1, 3), -1);
       plan_marker_hold(5, BEATS_PER_STRIP * pick(0, 1), pick(0, 3));
-      plan_segment(6, pick(0, 1), -1, 0, -1);
+
+      // Keep the tables across a reset with a load left in the input register. The reset lasts two cycles
+      // or more, because only then is the front end clocked in reset after table A has become active.
+      plan_segment(6, CASE_KEEP_LOAD, -1, pick(2, 4), pick(20, 80));
+      plan_segment(7, CASE_KEEP_PLAY, -1, 1, pick(20, 80));
+      plan_segment(8, pick(0, 1), -1, 0, -1);
     end else begin
       fail({"unknown test ", test_name});
     end
@@ -321,7 +416,6 @@ module celadon_fmt_tb;
   // Segment start
   task automatic start_segment(input int number);
     int case_number;
-    string case_name;
     segment = number;
     case_number = segment_case[number];
     input_index = 0;
@@ -339,11 +433,7 @@ module celadon_fmt_tb;
     segment_done = 1'b0;
     gap_until_edge = -1;
     marker_reset_edge = -1;
-    case_name = "config";
-    if (case_number == CASE_MIXED) begin
-      case_name = "mixed";
-    end
-    $display("segment %0d: case %s offered from edge %0d", number, case_name, edge_count + 2);
+    $display("segment %0d: case %s offered from edge %0d", number, case_name[case_number], edge_count + 2);
   endtask
 
   // Reset window at the ports
@@ -935,6 +1025,7 @@ module celadon_fmt_tb;
     $display("run test=%s seed=%0d period %0d ps, LANES %0d", test_name, seed, high_ps + low_ps, LANES);
     load_case(CASE_MIXED, "mixed", 0, 0);
     load_case(CASE_CONFIG, "config", case_input_count[CASE_MIXED], BEATS_PER_STRIP * case_strips[CASE_MIXED]);
+    build_keep_cases(case_input_base[CASE_CONFIG] + case_input_count[CASE_CONFIG]);
     plan_run();
 
     // Play the segments, or shift with scan_clk alone
