@@ -102,6 +102,21 @@ if {[llength $enable_loads] == 1} {
   }
 }
 
+# Place a scan enable buffer at the centre of some flops
+proc enable_buffer {name flops} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    incr sum_x [lindex $flop 0]
+    incr sum_y [lindex $flop 1]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Order the chains by their scan_in pins from west to east
 set chain_order {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -145,20 +160,27 @@ foreach entry $chain_order {
   # Drive the strip's scan enables from one buffer at its centre
   # Each strip gets its own enable net, so repair starts from sixteen local
   # trees instead of one net across the die.
-  set strip_x 0
-  set strip_y 0
-  foreach flop $strip {
-    incr strip_x [lindex $flop 0]
-    incr strip_y [lindex $flop 1]
-  }
-  set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_enable_buffer_$chain]
-  $enable_buffer setLocation [expr {$strip_x / $size}] [expr {$strip_y / $size}]
-  $enable_buffer setPlacementStatus PLACED
+  set enable_buffer [enable_buffer scan_enable_buffer_$chain $strip]
   set strip_enable_net [odb::dbNet_create $block scan_enable_$chain]
   [$enable_buffer findITerm A] connect $enable_net
   [$enable_buffer findITerm Y] connect $strip_enable_net
-  foreach flop $strip {
-    [[lindex $flop 2] findITerm SE] connect $strip_enable_net
+
+  # Drive the enables of each group of 48 flops from a buffer of its own
+  # With one buffer a strip, repair left a net of 110 enables, whose pins
+  # reached 349 ps of slew against the cells' 320 ps once extracted in run
+  # full_r9. The strip is cut along its length.
+  set groups [expr {int(ceil($size / 48.0))}]
+  set group_size [expr {int(ceil(double($size) / $groups))}]
+  set along [lsort -integer -index 1 $strip]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $along [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set group_buffer [enable_buffer scan_enable_buffer_${chain}_$group $members]
+    set group_net [odb::dbNet_create $block scan_enable_${chain}_$group]
+    [$group_buffer findITerm A] connect $strip_enable_net
+    [$group_buffer findITerm Y] connect $group_net
+    foreach flop $members {
+      [[lindex $flop 2] findITerm SE] connect $group_net
+    }
   }
 
   # Link each flop to the next
