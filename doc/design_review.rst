@@ -145,7 +145,7 @@ simulation of its own.
        steering stage starts from a flop, and the turnaround stays at 12
        cycles. The order of the table and lane clocks is reported, not
        judged.
-     - Sign-off setup at SS in run full_r2, and the bench's turnaround
+     - Sign-off setup at SS in run full_r10, and the bench's turnaround
        goal.
    * - 15
      - Run full_r1 holds 12,744 hold buffers, a fifth of its cells, with no
@@ -157,7 +157,7 @@ simulation of its own.
        there to sign-off, not 25 ps. The kit's hold cells HB1xp67 to
        HB4xp67 are allowed. Scan stitching prices a link between clock nets,
        and the SRAMs are clocked 20 ps ahead of the flops.
-     - ``scripts/report_hold.tcl`` on runs full_r1 and full_r2, with the
+     - ``scripts/report_hold.tcl`` on runs full_r1 and full_r10, with the
        before-and-after table in the run record.
    * - 16
      - Clock insertion is 450 to 492 ps at SS in run full_r1. The tree
@@ -168,17 +168,22 @@ simulation of its own.
      - The balancing chains are removed and the trim balances on timed
        arrivals from a target taken once, first at the unit gates. Leaf
        gates whose registers spread wider than 80 um are split by
-       placement. The skew script reports insertion and its contributors
+       placement, and each leaf buffer stands at its flops. Clock wires are
+       estimated as M7, the layer that matched the extracted tree of run
+       full_r7. The skew script reports insertion and its contributors
        at every corner.
-     - Skew script on run full_r2 at SS, TT and FF.
+     - Skew script on run full_r10 at SS, TT and FF.
    * - 17
      - The ECO stage's repair path had never run, and its reroute of every
        net was untried.
      - minor
-     - The stage repairs on the extracted layout and routes again only the
-       nets whose pins changed. It ran on full_r1's routed database with
-       the derived SRAM derates (run eco_r1).
-     - Run eco_r1, and the ECO stage of run full_r2.
+     - The stage repairs on the extracted layout, balances clock groups
+       that the extraction shows early, and keeps the wires when only cell
+       flavours change. Routing only the changed nets stopped on DRT-1231
+       in trials on full_r1's routed database (run eco_r1), so it clears
+       every signal wire and routes on the kept guides.
+     - Run eco_r1, and the ECO stage of runs full_r7 (a repair and a clock
+       balance) and full_r10.
    * - 18
      - A load shape command accepted at ``E0`` is written at ``E0 + 1``, and
        one waiting behind block 0 for a free buffer half can be lost or
@@ -197,7 +202,7 @@ simulation of its own.
      - minor
      - The table read is budgeted at about 430 ps and the table address at
        about 660 ps, both at SS.
-     - Sign-off setup at SS in run full_r2.
+     - Sign-off setup at SS in run full_r10.
    * - 20
      - A flop that kept the active-table flag for the table word's select in
        stage 2 always equals the flag itself, since one beat leaves the

@@ -164,10 +164,11 @@ if {$delayed > 0} {
 }
 
 # Repair setup and hold
-# Hold keeps a 5 ps margin. In run full_r5 a repair to 2 ps left input
-# ports 6.5 ps short at sign-off, after routing moved the mean arrival.
+# Hold keeps a 10 ps margin. In run full_r5 a repair to 2 ps left input
+# ports 6.5 ps short at sign-off, after routing moved the mean arrival,
+# and in run full_r9 a repair to 5 ps left 1.2 ps at sign-off.
 repair_timing -setup -setup_margin 2 -skip_pin_swap
-repair_hold 5
+repair_hold 10
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

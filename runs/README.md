@@ -14,3 +14,8 @@ A blank cell was not measured in that run.
 | ir_trials | route_r2 database with trial grids | static IR only | | | | | | | | [ir_trials.rst](ir_trials.rst) |
 | full_r1 | dd12000, then 98cd3fe from the ECO stage on | sign-off, clean build | +39.0 | 0 | +5.4 (FF) | 0 | 0 router markers, DRC pass | 62,041 placed | 7,322 | [full_r1.rst](full_r1.rst) |
 | tree_margin25 | dcd2af4, from the placed database of full_r1 | post-tree repair, stopped in global routing | -14.2 (after the tree) | | | | | | | [full_r1.rst](full_r1.rst) |
+| tree_trials | tree step alone on the placed database of full_r1 | clock tree | | | | | | | | [tree_trials.rst](tree_trials.rst) |
+| eco_r1 | ECO stage trials on the routed database of full_r1 | ECO, stopped in detailed routing | | | | | 8 router markers when stopped | | | [eco_r1.rst](eco_r1.rst) |
+| full_r5 | 8ed00eb | sign-off, clean build | | | -6.5 (ports) | 0 | | 50,063 placed | | [full_r5.rst](full_r5.rst) |
+| full_r7 | 0a1a006 | sign-off, clean build, views and reports | +32.8 | 0 | -103.6 (FF) | 0 | 0 router markers, DRC pass | 50,313 placed | 6,532 | [full_r7.rst](full_r7.rst) |
+| full_r9 | 2fcf246 from the placed database of full_r7 | sign-off by hand on its final database | +24.1 | 0 | +1.2 | 0 | 0 router markers, DRC pass | 49,834 placed | 6,478 | [full_r9.rst](full_r9.rst) |
