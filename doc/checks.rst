@@ -229,3 +229,20 @@ reset simulation found ``m_axis_tuser`` and ``m_axis_tlast`` unknown for
 three cycles on the RTL before the markers were masked (commit
 ``dce6750``), and ``reset_marker_unmasked`` plants the ``m_axis_tlast`` half
 of that fault again.
+
+Reports
+-------
+
+Two scripts report without judging, and each stops with an error when an
+input is missing:
+
+- ``scripts/report_hold.tcl`` classifies the hold buffers of a routed
+  database by the endpoints they serve (SRAM inputs, scan shift,
+  functional), with the delay they add at SS and FF and the slack left at
+  FF. Set ``PLATFORM_DIR``, ``HOLD_DB``, ``HOLD_SPEF_SS``, ``HOLD_SPEF_FF``
+  and ``HOLD_SDC``. ``runs/full_r10.rst`` gives its table.
+- ``scripts/calibrate_clock_wires.tcl`` times the clock tree of a routed
+  database with each layer's wire estimate and with the extraction, and
+  gives the error of each estimate. Set ``PLATFORM_DIR``,
+  ``CALIBRATE_DB`` and ``CALIBRATE_SPEF``. Its result on run full_r7 chose
+  the M7 estimate of the flow (``runs/full_r7.rst``).

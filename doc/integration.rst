@@ -1,0 +1,482 @@
+Celadon-FMT integration
+=======================
+
+Celadon-FMT (``celadon_fmt``) is the output formatter of the video decoder
+chip. It takes compressed reference blocks from the decoders' reference
+writers on a 128-bit AXI4-Stream and sends 4:2:2 v210 raster lines to the
+output DMA on a 512-bit AXI4-Stream. It runs on one functional clock,
+``clk``, at 1.06 GHz (943 ps), and you place it as one flat hard macro on the
+seven-metal ASAP7 stack. It holds ten SRAM macros and no hardened partition.
+The function is given in the specification and the behaviour at the ports in
+the interface description.
+
+The block is signed off at commit ``51749c3`` by run full_r10, whose record
+is ``runs/full_r10.rst``. A figure marked with a run name comes from that
+run.
+
+``make views`` builds the hand-off views:
+
+==============  ==================================================================
+View            Path
+==============  ==================================================================
+Layout          ``build/be/final.gds``
+Abstract        ``build/be/final.lef``
+Timing model    ``build/be/celadon_fmt_SS.lib``, ``build/be/celadon_fmt_TT.lib``,
+                ``build/be/celadon_fmt_FF.lib``
+Netlist         ``build/be/final.v``
+Parasitics      ``build/be/final_SS.spef``, ``build/be/final_TT.spef``,
+                ``build/be/final_FF.spef``
+Constraints     ``build/be/celadon_fmt_func.sdc``, ``build/be/celadon_fmt_shift.sdc``
+==============  ==================================================================
+
+The netlist leaves out fill, decap and tap cells. The platform has one set
+of extraction rules, so the three SPEF files hold the same extraction under
+three names, and the corners differ only in their Liberty. Each timing model
+covers the functional mode at one corner. It is written without a driving
+cell on the inputs, because your own cells drive the ports.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ends by reading every view back with the tool that
+consumes it (``make readback``), and writes the logs under
+``build/be/readback``. OpenROAD reads the abstract on the technology LEF,
+each timing model, and the netlist with its corner's SPEF (SS and FF in the
+func mode, TT in the shift mode). KLayout reads the GDS and lists its
+layers. In run full_r10:
+
+- The abstract is one macro of 245.376 x 163.620 um with 687 pins: 132
+  on the west edge, 517 on the east edge and 36 on the south edge, and
+  32 M7 shapes for each of ``VDD`` and ``VSS``.
+- Each Liberty model has 690 pins and buses, with 148 setup and 148 hold
+  arcs, 533 clock-to-output arcs and the clock's insertion as
+  ``min_clock_tree_path`` and ``max_clock_tree_path``.
+- The SPEF annotates every net with a load. 66 cells drive no load and
+  have no wire (see Open items).
+- The GDS has one top cell, ``celadon_fmt``, spans exactly the outline and
+  has no shape above M7. The SRAM macros are present only as their LEF
+  outlines, since the kit ships no layout for them.
+
+Limits of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models are OpenSTA's extracted models, one corner per session.
+They carry the block's own 5% OCV derates nowhere, so they read
+port-to-register slack better than the block's own timing. The read-back
+holds each model, instantiated alone with the same port delays, against
+the flat netlist with SPEF at SS and FF (worst slack in ps):
+
+======================  ===============  ===============  ===============  ===============
+Port group              Setup at SS      Hold at SS       Setup at FF      Hold at FF
+                        (flat, model)    (flat, model)    (flat, model)    (flat, model)
+======================  ===============  ===============  ===============  ===============
+Input stream inputs     87.4, 108.0      22.1, 48.4       282.2, 295.0     10.6, 24.0
+``s_axis_tready``       164.0, 196.8     124.5, 368.2     336.6, 353.0     52.8, 201.2
+Output stream outputs   101.1, 120.6     88.3, 169.9      268.9, 278.0     46.7, 92.8
+``m_axis_tready``       17.4, 59.9       24.8, 54.2       216.8, 241.2     16.0, 32.6
+======================  ===============  ===============  ===============  ===============
+
+The models read setup 9 to 43 ps better than the flat analysis and hold 13
+to 244 ps better (run full_r10).
+
+Use the models for planning and for the chip's setup at the ports. Time
+hold at the block's ports on the netlist and SPEF, or take the hold
+difference above as margin, because the model reads ``s_axis_tready`` and
+the output stream far more optimistic for hold than the flat analysis.
+
+Outline and pins
+----------------
+
+The die is 245.376 x 163.620 um (40,148 um2), with its origin at the
+south-west corner. The core lies 2.16 um inside the die edge on every side
+and measures 241.056 x 159.300 um. The eight buffer macros stand in a row
+along the north edge, and the two shape tables sit in the middle of the
+south band (the specification, section Floorplan).
+
+The pins stand on three edges. The floorplan gives the pin placer a region
+for each group, listed below, and the abstract holds each pin's exact
+position.
+
+===============  ==================================================  =====  ====================================  =====
+Group            Ports                                               Edge   Region (um)                           Layer
+===============  ==================================================  =====  ====================================  =====
+Input stream     ``s_axis_tdata[127:0]``, ``s_axis_tuser``,          west   y from 75.6 to 161.46, beside the     M4
+                 ``s_axis_tlast``, ``s_axis_tvalid``,                       buffer row
+                 ``s_axis_tready``
+Output stream    ``m_axis_tdata[511:0]``, ``m_axis_tuser[1:0]``,     east   y from 2.16 to 73.6, below the        M4
+                 ``m_axis_tlast``, ``m_axis_tvalid``,                       buffer row
+                 ``m_axis_tready``
+Clocks, reset    ``clk``, ``scan_clk``, ``rst_n``, ``scan_en``       south  x from 118.688 to 126.688, at the     M5
+and scan enable                                                             core's centre
+Scan chain i     ``scan_in[i]``, ``scan_out[i]``                     south  within 2 um of the chain's centre     M5
+                                                                            (see Scan chains)
+Supply           ``VDD``, ``VSS``                                    top    straps over the whole core            M7
+===============  ==================================================  =====  ====================================  =====
+
+The north edge has no pins. Data flows from west to east, so place the
+reference writers' end of the input stream to the west and route the output
+stream from the east edge towards the DMA.
+
+Power straps and bumps
+----------------------
+
+The block's supply pins are its M7 straps. They run north to south over the
+whole core height, one VSS and one VDD strap side by side in every pitch.
+They stop at the core edge, so the block takes its supply only from bumps
+over it and not from chip wiring at its edge.
+
+=====  =====  ==========  ==========  ========  ================
+Net    Layer  Width (um)  Pitch (um)  Straps    Share of tracks
+=====  =====  ==========  ==========  ========  ================
+VDD    M7     0.544       7.68        32        17.5% for both
+VSS    M7     0.544       7.68        32        nets (limit 20%)
+=====  =====  ==========  ==========  ========  ================
+
+Below them the grid has M6 straps of 0.288 um every 5.76 um, M5 straps of
+0.216 um every 2.7 um (every 1.35 um over the macros) and M1 and M2
+followpins. The specification, section Power grid, gives their derivation.
+
+The IR figure assumes the package bump lattice below, 50 um in both
+directions from the die's south-west corner:
+
+=====  ============================================  =====
+Net    Bump sites (um)                               Bumps
+=====  ============================================  =====
+VDD    (25 + 50i, 25 + 50j), i = 0 to 4, j = 0 to 2  15
+VSS    (50i, 50j), i = 0 to 4, j = 0 to 3            20
+=====  ============================================  =====
+
+Each bump feeds the nearest M7 strap of its net, at that strap's crossing
+with the nearest M6 strap of the net, which lies within 3 um of the bump.
+``make power-sources`` writes these feed points into
+``signoff/power_sources.toml``. The last VSS column stands at x = 200 um,
+45.4 um from the east edge over the north-east bank pair, and the grid over
+the macro row is sized for that corner.
+
+The static drop is 2.76% (19.3 mV) on VDD and 2.58% (18.0 mV) on VSS, both
+at buffer macros, against a limit of 3% per rail (run full_r10). The figure is
+an estimate and rests on the following:
+
+- Each rail is ideal at the 35 bump sites above. Any drop in the package,
+  the bumps or the chip's own supply adds to the block's, so your budget
+  must leave the block its 3%.
+- The cells draw the power of the sustained workload at the typical corner
+  (see Power).
+- The macros draw the power of their typical Liberty plus 3 mW for each
+  256 x 128 macro and 1 mW for each 128 x 64 macro, 43.7 mW in all (run
+  full_r10), against the 26 mW that the fixed figures alone would give.
+
+If your bumps over the block lie elsewhere or further apart, the figure does
+not hold, and the sign-off IR check must be run again with your feed points.
+
+Routing over the block
+----------------------
+
+No chip routing may cross the block. It uses every layer from M1 to M7,
+which is the whole stack, and its GDS holds no shape above M7. The abstract
+blocks M1 to M7 up to the block's highest shape, which lies about 2 um below
+the north edge because that edge has no pins. Put a routing blockage over
+the whole outline on every layer, so that no chip wire enters that strip.
+
+Clocks
+------
+
+``clk`` (943 ps) is the functional and at-speed capture clock. ``scan_clk``
+(5 ns, 200 MHz) runs only in scan shift, and you hold it low at every other
+time. Both enter the clock mux at the root (instance ``u_clock_mux``, a
+``fmt_clock_mux`` wrapper), which passes ``scan_clk`` while ``scan_en`` is
+high and ``clk`` while it is low. ``scan_en`` is also the test enable of
+every clock gate. It must be low in functional operation, and it may change
+only while both clocks are stopped. Nine root gates follow the mux (front end, four
+lane quarters, tile writer, two buffer halves and plane merger), and the tree below them is built from BUFx4, BUFx8 and BUFx12f
+cells on M4 to M7 (the specification, section Clock tree).
+
+The tree is balanced over every flop and SRAM clock pin. Its skew is
+59.4 ps at SS, 50.2 ps at TT and 47.2 ps at FF against a limit of 80 ps,
+and the port registers lie within 39.3 ps of their mean arrival against a
+limit of 47.2 ps (run full_r10).
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The skew script (``scripts/check_skew.tcl``, run by ``make check-backend``
+on each corner's SPEF) reports the insertion from the clock mux output,
+with its split into tree, gates, balancing, trim and wire. In run full_r10:
+
+======  =====================  =========================  =====================
+Corner  ``clk`` pin to mux     Mux output to sinks (ps)   ``clk`` pin to sinks
+        output (ps)                                       (ps)
+======  =====================  =========================  =====================
+SS      95.1                   357.6 to 417.0             452.8 to 512.2
+TT      67.2                   263.8 to 314.0             331.0 to 381.2
+FF      51.2                   209.3 to 256.5             260.5 to 307.7
+======  =====================  =========================  =====================
+
+The earliest sink is an SRAM of the tile-row buffer, held ahead of the
+flops for its input hold, and the latest are the tile writer's data
+registers. Each timing model
+also carries the insertion of its corner as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``.
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the ``clk`` pin. Balance the chip tree so that the
+reference writers' and the DMA's interface flops see the clock when the
+block's registers do. Your tree must therefore reach the ``clk`` pin earlier
+than those flops by the block's insertion, so give your tree tool the pin as
+a sink with that delay. The insertion differs between corners, so the
+balance is exact at one corner only, and the difference at the others counts
+against the port budgets.
+
+Modes and constraints
+---------------------
+
+The block has two timing modes, each with its own constraints view. Both
+carry 5% variation on cells and nets and the SRAM derates of the
+specification, section Budgets.
+
+=====  ================================  ==============================================  ===================================  ============================
+Mode   Clock                             Case analysis                                   Constraints                          Timing views
+=====  ================================  ==============================================  ===================================  ============================
+func   ``clk``, 943 ps, uncertainty      ``scan_en`` = 0                                 ``build/be/celadon_fmt_func.sdc``    timing models at SS, TT and
+       28 ps for setup and 8 ps for                                                                                           FF, or netlist and SPEF
+       hold
+shift  ``scan_clk``, 5 ns, the same      ``u_clock_mux/u_mux/B2`` and                    ``build/be/celadon_fmt_shift.sdc``   netlist and SPEF only
+       uncertainty                       ``u_clock_mux/u_select_inv/A`` = 1, so the
+                                         mux passes ``scan_clk``, and ``scan_en`` free
+=====  ================================  ==============================================  ===================================  ============================
+
+The shift mode leaves ``scan_en`` free rather than holding it at 1, because
+an ASAP7 clock gate whose test enable is held at 1 passes no clock edge in
+OpenSTA, and every shift path behind a gate would go untimed. At-speed
+capture pulses ``clk`` with ``scan_en`` low, so the func mode covers it. The
+timing models are written from the func mode only, so time the shift mode at
+the chip level on the netlist and SPEF. The flow's own constraints
+(``flow/constraints/celadon_fmt.sdc``) hold both clocks at once for place and
+route and are not meant for chip timing.
+
+Port budgets
+------------
+
+Every delay below counts from the mean arrival of the block's clock at its
+registers, which each constraints view names as a reference register clock
+pin. The block's analysis drives every input with a BUFx4_ASAP7_75t_L and
+loads ``s_axis_tready`` with 4 fF and every other output with 10 fF.
+
+=============================================  =====  =========  ==================  ===================
+Ports                                          Mode   Direction  Outside delay (ps)  Other end
+                                                                 max / min
+=============================================  =====  =========  ==================  ===================
+``s_axis_tdata``, ``s_axis_tuser``,            func   in         380 / 0             reference writers,
+``s_axis_tlast``, ``s_axis_tvalid``                                                  adjacent
+``s_axis_tready``                              func   out        380 / 0             reference writers
+``m_axis_tdata``, ``m_axis_tuser``,            func   out        470 / 0             output DMA, across
+``m_axis_tlast``, ``m_axis_tvalid``                                                  the die
+``m_axis_tready``                              func   in         470 / 0             output DMA
+``rst_n``, ``scan_en``, ``scan_in``,           func   in         470 / 0             reset and test logic
+``scan_clk``
+``scan_out``                                   func   out        470 / 0             test logic
+every other port, ``clk`` included             shift  in, out    2000 / 0            tester, against
+                                                                                     ``scan_clk``
+=============================================  =====  =========  ==================  ===================
+
+Every port is registered at the edge, so no combinational path crosses the
+block. ``s_axis_tready`` comes from a flop and does not depend on
+``s_axis_tvalid``, ``m_axis_tready`` reaches flops only, and
+``m_axis_tvalid`` does not wait for ``m_axis_tready``. The budgets assume
+the following of the other ends:
+
+- The writers launch the input stream from flops on ``clk``, and their
+  clock-to-output and wire fit in 380 ps. They capture ``s_axis_tready``
+  with at most 380 ps of wire and setup.
+- The DMA captures the output stream with at most 470 ps of wire and setup,
+  and its ``m_axis_tready`` arrives within 470 ps.
+- With a minimum of 0 ps, the block repairs its own hold for an input that
+  changes at the edge, and its outputs change no earlier than the edge. The
+  writers and the DMA therefore need hold margin only for their own clock's
+  skew to the block's registers.
+
+Both streams met their budgets at every corner (run full_r10). The worst
+port-group slacks of the flat analysis are in the table of the section
+Limits of the timing models.
+
+The budgets also assume the traffic of the specification. The writers send
+every strip as 360 blocks in block order, pad a narrower frame to whole
+strips and send reserved bits as zero, and ``s_axis_tlast`` is ignored. The
+first beat of a strip leaves within 14 cycles of the strip's last block only
+while the DMA is not stalling. The input takes one block a cycle only while
+the DMA takes each strip's 320 beats at least as fast as the writers send
+the next strip's 360 blocks.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, so drive it from a flop
+on ``clk`` within the 470 ps budget, both to assert it and to release it.
+The minimum assertion is one ``clk`` cycle, that is, one rising edge that
+samples ``rst_n`` low. ``clk`` must run throughout, and ``scan_en`` must be
+low. The interface description, section Reset, gives the exact behaviour,
+with ``E0`` the first edge that samples ``rst_n`` low and ``E1`` the first
+later edge that samples it high.
+
+=====================================  ==============================================
+Cycles                                 Ports
+=====================================  ==============================================
+handshake on ``E0``                    the beat is discarded with every block, beat
+                                       and partial strip in flight
+from the cycle after ``E0`` to the     ``s_axis_tready``, ``m_axis_tvalid``,
+cycle after ``E1 + 2``                 ``m_axis_tuser`` and ``m_axis_tlast`` are low,
+                                       so no transfer completes, and
+                                       ``m_axis_tdata`` is not defined
+the cycle after ``E1 + 3``             ``s_axis_tready`` is high, so the first
+                                       transfer after reset completes at ``E1 + 4``
+after that                             ``m_axis_tvalid`` stays low until a new strip
+                                       is complete
+=====================================  ==============================================
+
+A writer that offers a beat in the first cycle after reset keeps it valid
+until ``s_axis_tready`` rises, and the beat is then taken at ``E1 + 4``. The
+control outputs are known from the cycle after ``E0`` even when the block
+starts from an unknown state at power-up. Reset sets S and T to 1, makes
+table A active and empties the buffer, and it keeps the contents of the shape
+tables.
+
+Configuration before the first frame
+------------------------------------
+
+After power-up and after every reset, the decoders must send configuration
+commands before the first block. A command is one input beat with ``s_axis_tuser``
+high and its opcode in ``s_axis_tdata[3:0]``, and it takes effect in stream
+order. Send them in this order:
+
+=====  ==============  ======  ===================================  ===============================================
+Step   Command         Opcode  Fields (``s_axis_tdata``)            Needed
+=====  ==============  ======  ===================================  ===============================================
+1      set geometry    1       ``[10:8]`` S - 1, ``[25:16]`` T - 1  unless the frame is one strip wide and one
+                                                                    tile row high, the values after reset
+2      load shape      2       ``[8]`` plane (0 luma, 1 chroma),    for every shape that a block of mode 1 or 2
+                               ``[21:16]`` shape,                   will use, into the shadow table
+                               ``[127:64]`` shape word
+3      swap tables     3       none                                 once after the loads, so that the loaded
+                                                                    table becomes active
+=====  ==============  ======  ===================================  ===============================================
+
+Reserved bits are sent as zero. Blocks of mode 0 read no shape. A swap makes
+the old active table the shadow with its contents unchanged, so load a shape
+again before a later swap if both tables must hold it. Load every shape
+again after a reset, because a load still in the input register when reset
+arrives may or may not have been written. A set geometry command in the
+middle of a strip discards that strip's blocks (the interface description,
+section Where requests meet).
+
+Scan chains
+-----------
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
+stitch stage cuts the scan flops into 16 groups of equal count by their
+position from west to east, so chain 0 serves the west end of the block and
+chain 15 the east end. Every chain holds 386 or 387 flops (run full_r10).
+Each pin pair stands on the south edge within 2 um of the centre below.
+
+=====  ===============  ================  =============
+Chain  Input            Output            Centre x (um)
+=====  ===============  ================  =============
+0      ``scan_in[0]``   ``scan_out[0]``   9.693
+1      ``scan_in[1]``   ``scan_out[1]``   24.759
+2      ``scan_in[2]``   ``scan_out[2]``   39.825
+3      ``scan_in[3]``   ``scan_out[3]``   54.891
+4      ``scan_in[4]``   ``scan_out[4]``   69.957
+5      ``scan_in[5]``   ``scan_out[5]``   85.023
+6      ``scan_in[6]``   ``scan_out[6]``   100.089
+7      ``scan_in[7]``   ``scan_out[7]``   115.155
+8      ``scan_in[8]``   ``scan_out[8]``   130.221
+9      ``scan_in[9]``   ``scan_out[9]``   145.287
+10     ``scan_in[10]``  ``scan_out[10]``  160.353
+11     ``scan_in[11]``  ``scan_out[11]``  175.419
+12     ``scan_in[12]``  ``scan_out[12]``  190.485
+13     ``scan_in[13]``  ``scan_out[13]``  205.551
+14     ``scan_in[14]``  ``scan_out[14]``  220.617
+15     ``scan_in[15]``  ``scan_out[15]``  235.683
+=====  ===============  ================  =============
+
+To shift, hold ``clk`` low, raise ``scan_en`` and clock ``scan_clk`` at up to
+200 MHz. To capture, stop ``scan_clk``, lower ``scan_en`` and pulse ``clk``
+(launch-off-capture). ASAP7's scan flop has only QN, so every stage inverts,
+and a chain of odd length returns its pattern inverted unless an inverter on
+a link cancels it. One clock reaches every flop in each mode, so no chain
+has a lockup latch. Note that ``scan_out`` follows the last flop of its chain
+in functional mode too.
+
+The stitching order is written in two places. The stitch stage's log
+(``build/pnr/stitch.log``) gives each chain's flop count and wire length,
+and the routed netlist (``build/be/final.v``) gives the order itself, in
+which each scan flop's SI pin is driven from the QN pin of the flop before
+it, through any hold buffers that repair added. The scan shift simulation
+(``tests/scan/run_scan_shift.tcl``, described in the project checks) traces
+every chain in that netlist and reports its length and whether its output is
+inverted.
+
+Power
+-----
+
+At full load the block draws 70.4 mW, of which the macros take 43.7 mW (run
+full_r10). This is sign-off's figure for the final netlist with extracted
+parasitics at the typical corner, with ``clk`` at 943 ps and the activity of
+the bench's sustained workload (one block a cycle, the DMA always ready). It
+is an estimate, because the macro power rests on the typical SRAM views and
+the fixed figures of 3 mW and 1 mW.
+
+Idle standard-cell power (``clk`` running, no blocks, configuration held) is
+2.2% of full-load standard-cell power (0.78 mW against 35.2 mW), against a
+limit of 15% (run full_r10).
+The root gates close every unit that has no work, so the clock can keep
+running between stream bursts. The figure comes from
+``scripts/idle_power.tcl`` at the typical corner, with the activity of the
+bench's bursts run.
+
+Completion reports
+------------------
+
+``make signoff`` leaves its completion reports in ``build/reports`` and
+names them in its last lines:
+
+================================  ==========================================================
+Report                            Content
+================================  ==========================================================
+``timing.rpt``                    WNS, TNS and worst hold for each mode and corner, with the
+                                  five worst endpoints of each check
+``steering_SS.rpt``               the steering stage's worst path at SS, from the
+                                  registered table word to the lane registers
+``ir.rpt``, ``ir_VDD.png``,       worst static drop per rail, where it lies, and a map of
+``ir_VSS.png``                    the drop
+``power.rpt``                     standard-cell power at full load and idle, with the
+                                  simulation windows used
+================================  ==========================================================
+
+``runs/release_r1/`` holds excerpts of each from the release run.
+
+Estimates from the typical SRAM views
+-------------------------------------
+
+The SRAM macros have only a typical Liberty view (0.7 V, 25 C, 218 ps
+clock-to-output) and no power data of their own in their abstracts. The
+following figures rest on them and are estimates:
+
+- Setup and hold slack on every path that starts or ends at an SRAM, at
+  every corner. It uses the derates of 1.51 (late) and 0.71 (early) from the
+  specification, section Budgets, and the SRAM inputs' flat 50 ps hold check.
+- The macros' power of 43.7 mW and the full-load power of 70.4 mW (run
+  full_r10).
+- The static IR drop of 2.76% on VDD and 2.58% on VSS (run full_r10).
+
+Open items
+----------
+
+- Clock insertion at SS is 357.6 to 417.0 ps from the mux output, against
+  the 300 ps that the specification budgets. Balance the chip tree against
+  the figures in the section Clock insertion, not against the budget.
+- The timing models read slack more optimistic than the flat analysis, most
+  of all hold at ``s_axis_tready`` (section Limits of the timing models).
+- 66 cells left by synthesis drive no load. They have no wire in the SPEF
+  and no effect on function or timing, and they add a little leakage.
+- No characterized SRAM view exists, so every figure in the previous section
+  stays an estimate.

@@ -7,71 +7,104 @@ block per cycle in 32 interpolation lanes, collects each 960-pixel strip in a
 double-buffered tile-row buffer of eight SRAM macros, and sends the strip to
 the output DMA as 4:2:2 v210 raster lines on a 512-bit AXI4-Stream. It is one
 flat block, `celadon_fmt`, on ASAP7's seven-metal stack (M1 to M7) at
-1.06 GHz (943 ps), with about 47,000 cells and ten SRAM macros.
+1.06 GHz (943 ps), with about 50,000 cells and ten SRAM macros.
 
-![Routed layout, run full_r1](runs/full_r1.png)
+![Routed layout, run full_r10](runs/full_r10.png)
 
-The picture is the routed design of run `full_r1`: the eight buffer macros
+The picture is the routed design of run `full_r10`: the eight buffer macros
 along the north edge as four bank pairs, the two shape tables in the lane
 array, the input stream on the west edge and the output stream on the east.
 
 ## Status
 
-The block is **not signed off**. Run `full_r1`, a clean build of the whole
-flow from this repository, ends with `SIGNOFF PASS celadon_fmt`: every
-check of the sign-off command passes in both modes at SS, TT and FF, static
-IR drop and DRC and LVS included. One of the project's own checks misses,
-so `make signoff` still fails. The shape tables are clocked 2.8 ps ahead of
-the earliest lane flop at SS but 4.8 ps after it at TT and 9.6 ps after it
-at FF. The miss stands in `signoff/pending`, and `runs/full_r1.rst` gives
-its cause and the next step.
+Run `full_r10`, a clean build of commit `51749c3` with `make signoff`,
+ends with `SIGNOFF PASS celadon_fmt`, and every project check passes:
+skew at SS, TT and FF, SLVT, utilization, idle power, the GDS layer check,
+scan shift through all 16 chains on the routed netlist and the four-state
+reset simulation. `signoff/pending` is empty. The block is **signed off**
+at that commit. `runs/full_r10.rst` holds the run's record, and
+`runs/README.md` lists every run.
 
-The RTL is frozen at commit `dce6750`, its last change. From there on an
-RTL change needs a reason from a report, a review or a failing test, given
-in its commit. The outline was fixed at freeze as a 3:2 die of 245.376 x
-163.620 um (40,148 um2), with a core of 241.056 x 159.300 um at 47.0%
-utilization from the synthesized cells, their scan flops and the macros.
-The floorplan stage sets it directly, and `signoff` holds the die's width
-and height as goals.
+What stays open is listed under Open items below. None of it is a limit
+of the statement of work.
 
-The figures below come from run `full_r1` (commits `dd12000` and `98cd3fe`,
-see its record) unless the last column names another run. `runs/README.md`
-lists every run. The block is one flat level, so no flat timing across
-levels is needed. Three SPEF names share one extraction, because the
-platform has a single rule set, so the corners differ only in their Liberty.
+The RTL's last change is commit `ce37914`, which registers the shape-table
+word before the steering stage (design review, finding 10). The outline was
+fixed at freeze as a 3:2 die of 245.376 x 163.620 um (40,148 um2), with a
+core of 241.056 x 159.300 um, and `signoff` holds the die's area, width and
+height as goals.
 
-| Target (statement of work) | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Setup, `clk` at SS, 5% OCV | 943 ps, slack at least 0 | +39.0 ps | full_r1 | met |
-| Hold at SS and FF | slack at least 0 | +29.3 ps at SS, +5.4 ps at FF | full_r1 | met |
-| Shift mode, `scan_clk`, at SS, TT and FF | 5 ns | setup +2,090 ps, hold +5.4 ps (FF) | full_r1 | met |
-| Steering stage (stage 3) | about 510 ps of logic and wire | 564 ps after the 240 ps SRAM clock-to-output | place_r2 | see note |
-| Shape tables clocked no later than the lane flops | every corner | 2.8 ps ahead at SS, 4.8 ps late at TT, 9.6 ps late at FF | full_r1 | open |
-| Input stream | 380 ps in, 380 ps out on TREADY | met; port-register skew 19.8 ps against 47.2 | full_r1 | met |
-| Output stream | 470 ps out, 470 ps in on TREADY | met | full_r1 | met |
-| Outline | 3:2 at 47%, fixed at freeze | 245.376 x 163.620 um (40,148 um2), 47.0% at freeze, 50.2% routed | full_r1 | met |
-| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none above M7 in the GDS | full_r1 | met |
-| SLVT share | at most 32% of cells | 17.6% | full_r1 | met |
-| Static IR drop | at most 3% per rail | VDD 2.86%, VSS 2.71% | full_r1 | met |
-| Clock skew (flop and SRAM pins) | at most 80 ps | 41.5 ps at SS | full_r1 | met |
-| Idle power | at most 15% of full load | 3.3% | full_r1 | met |
-| Slew, capacitance | Liberty limits | none over; worst 305 ps against 320 | full_r1 | met |
-| DRC, LVS | kit deck, no class beyond a stock block's | pass | full_r1 | met |
-| Lanes | 24 to 32 | 32 | full_r1 | met |
-| Sustained rate | at least lanes/32 blocks per cycle | 1000 blocks per 1000 cycles | full_r1 | met |
-| Strip turnaround | at most 14 cycles | 12 | full_r1 | met |
-| Cells | planned 50,000 (ceiling 100,000) | 47,179 synthesized (43,728 logic), 62,041 placed | full_r1 | met |
-| Scan | 16 chains of equal length | 16 chains of 382 and 383 flops, shift simulation passes on the routed netlist | full_r1 | met |
-| Reset | no control output unknown after reset | four-state simulation passes at 1 and 8 cycles | full_r1 | met |
-| Bench, coverage, mutants, gate simulation | sign-off bars | 12 runs pass on RTL and netlists; 100% of 310 lines and 173 branches; mutants 30 of 30 and 19 of 20 (the survivor is argued unobservable in `doc/verification.rst`) | full_r1 | met |
+The figures below come from run `full_r10`. The block is one flat level, so
+no flat timing across levels is needed. Three SPEF names share one
+extraction, because the platform has a single rule set, so the corners
+differ only in their Liberty. Every figure on a path that touches an SRAM
+is an estimate, because the SRAM macros have only a typical view.
 
-The steering stage uses 54 ps more than the plan's estimate at placement,
-and setup still holds by 39 ps on the routed layout. The analysis of IR
-drop adds the specification's 3 mW and 1 mW to the power that the SRAM
-Liberty files already give the macros, so the macros draw 43.7 mW there
-against the 26 mW that the specification names. `runs/ir_trials.rst` gives
-the figures. The IR solver also drops a feed point that lies between grid
-crossings without a message, so each bump is fed at a crossing.
+| Target (statement of work) | Limit | Measured | State |
+|---|---|---|---|
+| Setup, `clk` at SS, 5% OCV | 943 ps, slack at least 0 | +15.8 ps | met |
+| Hold at SS and FF | slack at least 0 | +20.5 ps at SS, +6.7 ps at FF | met |
+| Shift mode, `scan_clk`, at SS, TT and FF | 5 ns | setup +2,376 ps, hold +6.7 ps (FF) | met |
+| Steering stage (stage 3) | setup slack at least 0 at SS | +241.7 ps from the registered table word | met |
+| Input stream | 380 ps in, 380 ps out on TREADY | met at every corner | met |
+| Output stream | 470 ps out, 470 ps in on TREADY | met at every corner | met |
+| Port-register skew | 5% of the period (47.2 ps) | 39.3 ps | met |
+| Outline | 3:2 at 47%, fixed at freeze | 245.376 x 163.620 um (40,148 um2), 48.0% routed | met |
+| Layers | M1 to M7, no shape on M8, M9, V7, V8 | none above M7 in the GDS | met |
+| SLVT share | at most 32% of cells | 21.3% | met |
+| Static IR drop | at most 3% per rail | VDD 2.76%, VSS 2.58% | met |
+| Clock skew (flop and SRAM pins) | at most 80 ps | 59.4 ps at SS, 50.2 at TT, 47.2 at FF | met |
+| Clock-pin slew at TT | at most 60 ps | 33.6 ps | met |
+| Idle power | at most 15% of full load | 2.2% | met |
+| Slew, capacitance | Liberty limits | none over | met |
+| DRC, LVS | kit deck, no class beyond a stock block's | pass | met |
+| Lanes | 24 to 32 | 32 | met |
+| Sustained rate | at least lanes/32 blocks per cycle | 1000 blocks per 1000 cycles | met |
+| Strip turnaround | at most 14 cycles | 12 | met |
+| Cells | planned 50,000 (ceiling 100,000) | 47,188 synthesized (43,862 logic), 49,948 placed | met |
+| Scan | 16 chains of equal length | 16 chains of 386 and 387 flops, shift simulation passes on the routed netlist | met |
+| Reset | no control output unknown after reset | four-state simulation passes at 1 and 8 cycles | met |
+| Bench, coverage, mutants, gate simulation | sign-off bars | 12 runs pass on RTL and netlists; 100% of lines and branches; mutants 100% of the full draw and 95% of the control draw (the survivor is argued unobservable in `doc/verification.rst`) | met |
+
+Clock insertion from the clock mux output is 357.6 to 417.0 ps at SS,
+263.8 to 314.0 ps at TT and 209.3 to 256.5 ps at FF, with 726 delay buffers
+in the tree and 1,818 hold buffers in the block (12,744 in run `full_r1`).
+The full-load power in sign-off's analysis is 70.4 mW, of which the macros
+take 43.7 mW, because the IR and power analyses add the specification's
+3 mW and 1 mW for each macro to what their Liberty files give.
+
+### Open items
+
+- Insertion at SS stays above the plan's 300 ps. The tile writer's data
+  registers sit below two nested gates, and the earliest groups carry up
+  to 123 ps of trim.
+- The Liberty timing models read port-to-register slack more optimistic
+  than the flat netlist with SPEF, by up to 42.5 ps for setup and 243.6 ps
+  for hold at SS (`doc/integration.rst`, section Limits of the timing
+  models).
+- 66 cells left by synthesis drive no load.
+- The control mutant draw keeps one survivor, `words_valid` in reset, which
+  `doc/verification.rst` argues cannot be seen at the ports.
+
+## Hand-off views
+
+`make views` builds every view of the final layout, and `make signoff`
+reads each one back (`build/be/readback`) and writes the completion
+reports (`build/reports`). `doc/integration.rst` is the guide for chip
+integration.
+
+| View | Path |
+|---|---|
+| Routed database | `build/be/final.odb` |
+| GDS, seven-metal layer map | `build/be/final.gds` |
+| LEF abstract, pins on their edges, M7 straps as supply pins | `build/be/final.lef` |
+| Liberty timing models, one corner a session, no input driving cell | `build/be/celadon_fmt_SS.lib`, `build/be/celadon_fmt_TT.lib`, `build/be/celadon_fmt_FF.lib` |
+| Verilog netlist with scan ports, no supply ports | `build/be/final.v` |
+| SPEF | `build/be/final_SS.spef`, `build/be/final_TT.spef`, `build/be/final_FF.spef` |
+| SDC, one per mode | `build/be/celadon_fmt_func.sdc`, `build/be/celadon_fmt_shift.sdc` |
+| Completion reports | `build/reports/timing.rpt`, `build/reports/steering_SS.rpt`, `build/reports/ir.rpt` with `ir_VDD.png` and `ir_VSS.png`, `build/reports/power.rpt` |
+
+No view is committed. They are built from the checkout.
 
 ## Tools
 
@@ -79,7 +112,9 @@ The project needs the machine's `signoff` command (the sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout and Python 3. The seven-metal platform is made at build time from the
-installed kit by `flow/platform/reduce_stack.tcl`.
+installed kit by `flow/platform/reduce_stack.tcl`. Every one of these is
+installed on the machine or from Debian's packages by `.ci/run`, so no
+package stands in for one that was not served.
 
 ## Building and testing
 
@@ -103,7 +138,9 @@ scan shift simulation and `signoff run --early` on the placed database.
 | `make early` | constraints and taps in every mode on the placed database |
 | `make backend` | clock tree, routing, fill, timing ECO, final views and GDS in `build/be` |
 | `make check-backend` | the project's layout checks on the final layout (see `doc/checks.rst`) |
-| `make signoff` | the whole build, the layout checks, `signoff run` on the final layout, and the reset and scan checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views in `build/be` (see Hand-off views) |
+| `make readback`, `make reports` | read every view back with its tool; write the completion reports in `build/reports` |
+| `make signoff` | the whole build, the layout checks, `signoff run` on the final layout, the reset and scan checks, the read-back and the reports; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Each stage is redone only when the content of its inputs changes, and runs
 with a fixed thread count (`THREADS`, 4 by default).
@@ -115,5 +152,6 @@ with a fixed thread count (`THREADS`, 4 by default).
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `doc/verification.rst`: reference model, vectors and bench runs
 - `doc/checks.rst`: the project's own checks
+- `doc/integration.rst`: the guide for placing the block in the chip
 - `runs/`: run table and records
 
