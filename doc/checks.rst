@@ -196,8 +196,8 @@ Skew           ``early_clock_sink``         one merger flop's clock pin       ``
                                             clock mux output
 SLVT           ``slvt_everywhere``          every RVT cell swapped to its     ``SLVT is 76.7% of cells, limit 32%``
                                             SLVT twin
-Utilization    ``doubled_hold_buffers``     an unconnected twin of each of    ``utilization 52.3% lies outside 46% to 51%``
-                                            the 11,163 hold buffers
+Utilization    ``doubled_cells``            an unconnected twin of each of    ``utilization 64.9% lies outside 46% to 51%``
+                                            the 49,948 standard cells
 Idle power     ``open_root_gates``          the enables of the nine root      ``idle power is 22.1% of full load, limit
                                             gates tied high in the final      15%`` (8.73 mW idle, 39.59 mW at full load)
                                             netlist
@@ -219,6 +219,16 @@ for that run. Note that a build folder over 3 GB is copied without its
 large files, so each entry lists the built files that it reads under
 ``needs``. The build of that run was copied whole (2.2 GB), so that case was
 not tried.
+
+The utilization fault was first an unconnected twin of each hold buffer,
+which failed the check on full_r1 (``utilization 52.3% lies outside 46% to
+51%`` with 11,163 buffers). On run full_r10 the block has 1,818 hold
+buffers, the twins left utilization inside the window, and the release run
+release_r1 failed on that entry (``the command exited with 0 and did not
+print 'FAIL: utilization'``). The entry now doubles every standard cell.
+Its failure in the table was seen by running its script and the check by
+hand on a copy of full_r10's final database, where the unchanged copy
+passed at 48.0%. The other eight entries were caught in release_r1.
 
 Some checks also failed on real layouts before these entries existed. The
 skew check gave 161.6 ps at SS on route_r1 (``runs/route_r1.rst``). Its

@@ -452,7 +452,8 @@ Report                            Content
                                   simulation windows used
 ================================  ==========================================================
 
-``runs/release_r1/`` holds excerpts of each from the release run.
+``runs/release_r1/`` holds excerpts of each from run release_r1, a second
+clean build of commit ``51749c3``.
 
 Estimates from the typical SRAM views
 -------------------------------------

@@ -113,8 +113,8 @@ needs = ["build/be/final.odb"]
 release = true
 
 [[fault]]
-name = "doubled_hold_buffers"
-build = "openroad -no_init -exit tests/faults/doubled_hold_buffers.tcl"
+name = "doubled_cells"
+build = "openroad -no_init -exit tests/faults/doubled_cells.tcl"
 command = "env CHECK_DB=build/be/final.odb openroad -no_init -exit scripts/check_utilization.tcl"
 says = "FAIL: utilization"
 needs = ["build/be/final.odb"]

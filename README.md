@@ -17,6 +17,15 @@ array, the input stream on the west edge and the output stream on the east.
 
 ## Status
 
+Release 1.0 has not been made. The release run `release_r1` rebuilt commit
+`51749c3` from a clean checkout with `make signoff`, which passed again,
+and then ran `signoff run signoff/celadon_fmt.toml --release`, which failed
+on one fault test: the utilization fault, written for run `full_r1`'s
+11,163 hold buffers, no longer moved utilization out of its window with
+full_r10's 1,818 (`runs/release_r1.rst`). The fault now doubles every
+standard cell, and the release waits for a clean run of the commit that
+holds it.
+
 Run `full_r10`, a clean build of commit `51749c3` with `make signoff`,
 ends with `SIGNOFF PASS celadon_fmt`, and every project check passes:
 skew at SS, TT and FF, SLVT, utilization, idle power, the GDS layer check,

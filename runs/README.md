@@ -20,3 +20,4 @@ A blank cell was not measured in that run.
 | full_r7 | 0a1a006 | sign-off, clean build, views and reports | +32.8 | 0 | -103.6 (FF) | 0 | 0 router markers, DRC pass | 50,313 placed | 6,532 | [full_r7.rst](full_r7.rst) |
 | full_r9 | 2fcf246 from the placed database of full_r7 | sign-off by hand on its final database | +24.1 | 0 | +1.2 | 0 | 0 router markers, DRC pass | 49,834 placed | 6,478 | [full_r9.rst](full_r9.rst) |
 | full_r10 | 51749c3 | sign-off, clean build, views, read-back and reports; SIGNOFF PASS, every project check passes | +15.8 | 0 | +6.7 (FF) | 0 | 0 router markers, DRC pass | 49,948 placed | 6,474 | [full_r10.rst](full_r10.rst) |
+| release_r1 | 51749c3 | sign-off, clean build (PASS), then signoff --release (FAIL: one fault test) | +15.8 | 0 | +6.7 (FF) | 0 | 0 router markers, DRC pass | 49,948 placed | 6,474 | [release_r1.rst](release_r1.rst) |
