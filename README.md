@@ -17,6 +17,14 @@ array, the input stream on the west edge and the output stream on the east.
 
 ## Status
 
+Run `full_r10`, a clean build of commit `51749c3` with `make signoff`,
+ends with `SIGNOFF PASS celadon_fmt`, and every project check passes:
+skew at SS, TT and FF, SLVT, utilization, idle power, the GDS layer check,
+scan shift through all 16 chains on the routed netlist and the four-state
+reset simulation. `signoff/pending` is empty. The block is **signed off**
+at that commit. `runs/full_r10.rst` holds the run's record, and
+`runs/README.md` lists every run.
+
 Release 1.0 has not been made. The release run `release_r1` rebuilt commit
 `51749c3` from a clean checkout with `make signoff`, which passed again,
 and then ran `signoff run signoff/celadon_fmt.toml --release`, which failed
@@ -25,14 +33,6 @@ on one fault test: the utilization fault, written for run `full_r1`'s
 full_r10's 1,818 (`runs/release_r1.rst`). The fault now doubles every
 standard cell, and the release waits for a clean run of the commit that
 holds it.
-
-Run `full_r10`, a clean build of commit `51749c3` with `make signoff`,
-ends with `SIGNOFF PASS celadon_fmt`, and every project check passes:
-skew at SS, TT and FF, SLVT, utilization, idle power, the GDS layer check,
-scan shift through all 16 chains on the routed netlist and the four-state
-reset simulation. `signoff/pending` is empty. The block is **signed off**
-at that commit. `runs/full_r10.rst` holds the run's record, and
-`runs/README.md` lists every run.
 
 What stays open is listed under Open items below. None of it is a limit
 of the statement of work.
@@ -84,6 +84,8 @@ take 43.7 mW, because the IR and power analyses add the specification's
 
 ### Open items
 
+- Release 1.0 waits for a clean `make signoff` and `signoff run --release`
+  of a commit that holds the strengthened utilization fault.
 - Insertion at SS stays above the plan's 300 ps. The tile writer's data
   registers sit below two nested gates, and the earliest groups carry up
   to 123 ps of trim.
