@@ -8,7 +8,7 @@ run_backend = env $(BE_ENV) openroad -no_init -exit -threads $(THREADS) -log $(B
 CORNER_NAMES = SS TT FF
 FUNC_SDC = flow/constraints/func.sdc
 
-.PHONY: backend cts cts_repair route detail_route eco recover finish gds liberty views check-backend tree-reports
+.PHONY: backend cts cts_repair route detail_route eco recover hold finish gds liberty views check-backend tree-reports
 
 backend: views
 
@@ -59,7 +59,7 @@ RECOVER_ENV = $(BE_ENV) MODE_SDC=$(abspath $(FUNC_SDC))
 run_recover = env $(RECOVER_ENV) RECOVER_STEP=$(1) CORNER=$(2) openroad -no_init -exit -threads $(THREADS) \
   -log $(BE)/recover_$(1)$(2).log flow/pnr/recover.tcl
 recover: $(BE)/14_recover.odb
-$(BE)/recover.hash: $(BE)/13_eco.odb flow/pnr/recover.tcl flow/pnr/recover_route.tcl flow/pnr/backend_settings.tcl $(FUNC_SDC) $(PNR_COMMON) FORCE
+$(BE)/recover.hash: $(BE)/13_eco.odb flow/pnr/recover.tcl flow/pnr/recover_route.tcl flow/pnr/corner_session.tcl flow/pnr/backend_settings.tcl $(FUNC_SDC) $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/14_recover.odb: $(BE)/recover.hash
 	rm -f $@ $(BE)/recover_routed.odb
@@ -72,9 +72,25 @@ $(BE)/14_recover.odb: $(BE)/recover.hash
 	$(call run_recover,check,TT)
 	mv $(BE)/recover_routed.odb $@
 
+# Hold repair at FF on the routed database
+# The repair is timed at FF alone, and each corner and mode is checked in
+# a session of its own. The result becomes 15_hold.odb only when every
+# check passes.
+SHIFT_SDC = flow/constraints/shift.sdc
+run_hold = env $(BE_ENV) HOLD_STEP=$(1) CORNER=$(2) MODE_SDC=$(abspath $(3)) openroad -no_init -exit -threads $(THREADS) \
+  -log $(BE)/hold_$(1)$(2)$(notdir $(basename $(3))).log flow/pnr/hold.tcl
+hold: $(BE)/15_hold.odb
+$(BE)/hold.hash: $(BE)/14_recover.odb flow/pnr/hold.tcl flow/pnr/corner_session.tcl flow/pnr/backend_settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_COMMON) FORCE
+	$(call stamp)
+$(BE)/15_hold.odb: $(BE)/hold.hash
+	rm -f $@ $(BE)/hold_repaired.odb $(BE)/reports/hold_check.tsv
+	$(call run_hold,repair,FF,$(FUNC_SDC))
+	$(foreach mode,$(FUNC_SDC) $(SHIFT_SDC),$(foreach corner,SS FF,$(call run_hold,check,$(corner),$(mode)) &&)) true
+	mv $(BE)/hold_repaired.odb $@
+
 # Database, DEF, netlist, SDC, abstract and SPEF
 finish: $(BE)/final.odb
-$(BE)/finish.hash: $(BE)/14_recover.odb flow/pnr/finish.tcl $(PNR_COMMON) FORCE
+$(BE)/finish.hash: $(BE)/15_hold.odb flow/pnr/finish.tcl $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/final.odb: $(BE)/finish.hash
 	$(call run_backend,finish)

@@ -6,7 +6,7 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $results/14_recover.odb
+read_db $results/15_hold.odb
 
 # Read the flow constraints with the tree built
 set ::clock_tree_built 1

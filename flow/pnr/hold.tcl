@@ -1,0 +1,227 @@
+# Hold repair at FF on the routed database
+#
+# The timing ECO repairs hold with SS and FF in one session, where the FF
+# view of the RVT XOR and XNOR cells loses arcs, and the power recovery
+# reroutes every signal net. In run release12_r1 sign-off then read
+# 2.648 ps of hold at FF against the 4.4 ps goal, on SRAM write-data paths
+# (u_writer/write_data[487] to wd_in[103] of u_buffer/u_bank_h0_b3) whose
+# setup at SS had 430 ps to spare. This stage times FF alone, as sign-off
+# does, and repairs what remains:
+#   1. cells on a short path go from LVT or SLVT to RVT, which keeps every
+#      shape and wire;
+#   2. if hold is still below the floor, hold buffers go in, and the signal
+#      nets are routed again.
+# The check step then times each corner and mode in a session of its own.
+
+set step $::env(HOLD_STEP)
+if {$step ni {repair check}} {
+  error "Hold: unknown step $step"
+}
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+source [file join [file dirname [info script]] corner_session.tcl]
+
+# Goals and margins
+# The release's goals are 4.4 ps of hold and 10 ps of setup. The repair
+# aims 3.6 ps above the hold goal, for the wires that a reroute moves
+# (up to 1.7 ps at SS and 0.8 ps at FF on release 1.1's recovery), and
+# the check holds every corner 1 ps above the goal.
+set hold_goal 4.4
+set hold_target [expr {$hold_goal + 3.6}]
+set hold_floor [expr {$hold_goal + 1.0}]
+set setup_goal 10.0
+
+proc note {text} {
+  puts "Hold: $text"
+}
+
+# Find the endpoints below a hold bound at FF
+proc hold_endpoints {bound} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $bound \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints $path
+  }
+  return $endpoints
+}
+
+# Find the RVT twin of a combinational LVT or SLVT cell
+proc rvt_master {master} {
+  set name [$master getName]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP|TIE)} $name]} {
+    return ""
+  }
+  if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} rvt]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $rvt]
+  return [expr {$twin eq "NULL" ? "" : $rvt}]
+}
+
+if {$step eq "repair"} {
+  read_corners FF
+  read_db $results/14_recover.odb
+  set block [ord::get_db_block]
+  source [file join [file dirname [info script]] backend_settings.tcl]
+  extract_to $results/hold_before.spef
+  read_timing $results/hold_before.spef FF
+  set hold_before [worst_slack min FF]
+  report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $reports/hold_FF_before.rpt
+  note [format "before, FF hold %.2f ps" $hold_before]
+  set stream [open $reports/hold_changes.tsv w]
+  puts $stream "cell\tbefore\tafter\tclass"
+
+  # Move the data-path cells of each short path to RVT
+  # Only cells between the launching register's output and the endpoint
+  # move, never a clock cell, register or SRAM. A cell that another
+  # endpoint's setup needs is judged by the SS check below.
+  set swapped [dict create]
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [hold_endpoints $hold_target]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set batch 0
+    foreach path $paths {
+      set started 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+          set started 1
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+          # The launching register: the data path starts at its output
+          set started 1
+          continue
+        }
+        if {!$started || [dict exists $swapped [$inst getName]]} {
+          continue
+        }
+        set rvt [rvt_master $master]
+        if {$rvt ne ""} {
+          dict set swapped [$inst getName] [list [$master getName] $rvt]
+          replace_cell [$inst getName] $rvt
+          incr batch
+        }
+      }
+    }
+    note [format "round %d: %d endpoints below %.1f ps, %d cells to RVT, FF hold %.2f ps" \
+            $round [llength $paths] $hold_target $batch [worst_slack min FF]]
+    if {$batch == 0} {
+      break
+    }
+  }
+  dict for {name change} $swapped {
+    puts $stream [join [concat [list $name] $change vt] \t]
+  }
+  set hold_swapped [worst_slack min FF]
+  note [format "%d cells moved to RVT, FF hold %.2f ps" [dict size $swapped] $hold_swapped]
+
+  # Insert hold buffers where the flavours were not enough
+  # A flavour swap moves no wire, so that this session's FF hold is the
+  # result's, and the floor suffices. Buffers bring new wires and a
+  # reroute, so they aim at the target.
+  if {$hold_swapped < $hold_floor} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set pin_counts [dict create]
+    foreach net [$block getNets] {
+      dict set pin_counts [$net getName] [$net getITermCount]
+    }
+    remove_fillers
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_hold $hold_target
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    check_placement -verbose
+    set added 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $masters [$inst getName]]} {
+        puts $stream "[$inst getName]\t-\t[[$inst getMaster] getName]\tbuffer"
+        incr added
+      }
+    }
+    note [format "%d hold buffers, predicted FF hold %.2f ps" $added [worst_slack min FF]]
+    global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+    if {[file exists $reports/congestion_hold.rpt] && [file size $reports/congestion_hold.rpt] > 0} {
+      error "Hold: global routing left overflow, see $reports/congestion_hold.rpt"
+    }
+    fill_rows
+
+    # Route every signal net again in detail, on the kept guides
+    # As in the timing ECO: routed around the old wires, the router has
+    # stopped on a pin without an access point (DRT-1231) on a net that no
+    # change touched.
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    note "$cleared signal wires cleared"
+    file delete $reports/hold_route_drc.rpt
+    detailed_route -output_drc $reports/hold_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+    if {![design_is_routed]} {
+      error "Hold: nets are left unrouted"
+    }
+    if {[file exists $reports/hold_route_drc.rpt]} {
+      set drc [open $reports/hold_route_drc.rpt]
+      set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+      close $drc
+      if {$violations > 0} {
+        error "Hold: $violations routing violations, see $reports/hold_route_drc.rpt"
+      }
+    }
+    set antenna_violations [check_antennas -report_file $reports/antenna_hold.rpt]
+    if {$antenna_violations > 0} {
+      error "Hold: $antenna_violations antenna violations"
+    }
+    write_db $results/hold_repaired.odb
+    extract_to $results/hold_after.spef
+  } else {
+    write_db $results/hold_repaired.odb
+    file copy -force $results/hold_before.spef $results/hold_after.spef
+  }
+  close $stream
+}
+
+# Check each corner in a session of its own
+# Setup at SS and hold at SS and FF, in the mode that MODE_SDC names.
+if {$step eq "check"} {
+  set corner $::env(CORNER)
+  set mode [file rootname [file tail $::env(MODE_SDC)]]
+  read_corners $corner
+  read_db $results/hold_repaired.odb
+  read_timing $results/hold_after.spef $corner
+  set setup [worst_slack max $corner]
+  set hold [worst_slack min $corner]
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $reports/hold_${mode}_${corner}_after.rpt
+  note [format "after, %s %s setup %.2f ps, hold %.2f ps" $mode $corner $setup $hold]
+  set stream [open $reports/hold_check.tsv a]
+  puts $stream "$mode\t$corner\t[format %.3f $setup]\t[format %.3f $hold]"
+  close $stream
+  if {$corner eq "SS" && $setup < $setup_goal} {
+    error [format "Hold: %s SS setup %.2f ps is below the %.1f ps goal" $mode $setup $setup_goal]
+  }
+  if {$hold < $hold_floor} {
+    error [format "Hold: %s %s hold %.2f ps is below the %.1f ps floor" $mode $corner $hold $hold_floor]
+  }
+}
