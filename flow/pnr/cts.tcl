@@ -347,15 +347,19 @@ detailed_placement
 # Only the listed nets get a tree, so the trunk and the writer's and the
 # merger's unit gates keep their direct drive. Dummy loads are left out, since the tree
 # builder takes them from every flavour, SLVT included. Skew is trimmed
-# below instead. Clusters of up to 16 flops within 40 um keep a BUFx8 leaf
-# under 25 fF of pins and wire, and take a level off the larger trees.
+# below instead. Clusters of up to 40 flops within 80 um: on release
+# 1.2's placed database, against 16 within 40 um, they took the BUFx8 leaf
+# buffers from 170 to 71 and the tree stage's full-load clock estimate
+# from 5.510 to 4.949 mW, with the worst flop clock slew at TT at 44.5 ps
+# on the estimate (runs/tree_1_2.rst, trials t12 and t18). 48 within
+# 100 um read 4.892 mW and 53.8 ps, too near the 60 ps limit.
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 40 \
+  -sink_clustering_max_diameter 80 \
   -dont_use_dummy_load \
   -repair_clock_nets
 
@@ -639,7 +643,10 @@ proc shared_gate {inst kind} {
 # The first pass delays whole unit gates by what every group below them
 # needs, and the second does the same for leaf gates, so that most of the
 # delay is shared. Later passes trim groups.
-set window 50.0
+# The window is 70 ps. Against 50 ps, with clusters of 24 within 50 um,
+# it lowered the latest sink at the tree stage from 291.4 to 284.6 ps, for
+# 109 more trim buffers and 0.04 mW (trials t17 and t15).
+set window 70.0
 set sram_lead 20.0
 set buffer_delay 15.0
 set trimmed 0

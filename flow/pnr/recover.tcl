@@ -327,12 +327,10 @@ if {$step eq "size"} {
     }
     return [lindex $best 1]
   }
-  # One flavour slower: SLVT to LVT, and LVT to RVT
+  # One flavour slower: SLVT to LVT
   proc slower_master {name} {
-    if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
-      if {[[ord::get_db] findMaster $slower] ne "NULL"} {
-        return $slower
-      }
+    if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] && [[ord::get_db] findMaster $slower] ne "NULL"} {
+      return $slower
     }
     return ""
   }
@@ -488,11 +486,12 @@ if {$step eq "size"} {
             [expr {$band + $margin}] [llength $batch] $undone [worst_slack max SS]]
   }
 
-  # Move cells one flavour slower where the slack allows
-  # SLVT goes to LVT, and LVT to RVT. The power step keeps only the moves
-  # that save power at TT. On release12_r1's final database, all 13,204
-  # LVT logic cells in RVT read 0.71 mW less internal power at TT with the
-  # timer's default activity.
+  # Move SLVT cells to LVT where the slack allows
+  # The power step keeps only the moves that save power at TT. Moving LVT
+  # cells to RVT in the same batch was tried on release12_r1's 13_eco.odb:
+  # the timing repair then restored 2,819 of 12,717 moves, mostly SLVT
+  # ones, and the moves saved 1.31 mW at TT against 1.59 mW for SLVT to
+  # LVT alone.
   set batch {}
   foreach name $candidates {
     set inst [$block findInst $name]
