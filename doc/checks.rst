@@ -243,6 +243,21 @@ group reads more than 5 ps more optimistic than the flat analysis, with
 integration guide, section Limits of the timing models, describes the
 comparison.
 
+Hold stage
+~~~~~~~~~~
+
+The back end's hold stage (``flow/pnr/hold.tcl``, ``make hold``) ends with a
+check step that reads ``15_hold.odb``'s database and extraction once for
+each corner and mode, FF and SS, ``func`` and ``shift``, each in an
+OpenROAD session of its own, since with SS and FF in one session the FF
+view of some RVT cells loses arcs. It writes each figure to
+``build/be/reports/hold_check.tsv`` and stops the build when setup at SS
+is below the release's 10 ps goal, or hold at either corner below 5.4 ps
+(the 4.4 ps goal plus 1 ps). On release12_r1's recovered database, which
+the stage had not repaired, it failed with::
+
+    Hold: func FF hold 2.65 ps is below the 5.4 ps floor
+
 Open items are listed in ``tb/pending``, the one list that the sign-off
 command reads beside the locked testbench.
 
@@ -309,13 +324,13 @@ A check with several bounds is judged in its entry only at the bound that
 its fault moves, and the others are set out of reach in the entry's command:
 the skew fault leaves the insertion bounds out, the insertion fault is
 judged at the ``clk`` pin's 380 ps alone, the open root gates at the idle
-share alone, and the upsized buffers at the standard-cell bound alone. Each
-bound was seen to fail on its own on release 1.1's layout
-(``runs/release11_before``). On release 1.2's layout (run release12_r1, ``--release``) 12 of the 13
-entries were caught. ``upsized_clock_buffers`` could not be judged, because
-the clean layout misses the standard-cell bound at which the entry is
-judged. The failures below were seen on earlier layouts, with the same bad
-inputs:
+share alone, and the upsized buffers at a standard-cell bound alone (see
+below). Each bound was seen to fail on its own on release 1.1's layout
+(``runs/release11_before``). On release 1.2's layout of run release12_r1
+(``--release``) 12 of the 13 entries were caught. ``upsized_clock_buffers``
+could not be judged there, because the clean layout missed the 33.4 mW
+bound at which the entry was then judged. The failures below were seen on
+earlier layouts, with the same bad inputs:
 
 ==========================  ===============================================================  ==============================
 Fault                       Failure seen                                                     Layout and run
@@ -347,6 +362,14 @@ passed (``PASS: skew 52.3 ps at SS, limit 80 ps, insertion 353.5 to 405.8
 ps`` and ``IDLE POWER PASS: idle power is 2.2% of full load, limit 15%``).
 The lines and commands are kept in ``runs/release11_before/``. With the
 default bounds the insertion check prints the text that its entry names.
+
+Release 1.2's layout misses the 33.4 mW standard-cell bound (``tb/pending``),
+so a clean copy fails it too and the fault could not be told apart. The
+entry ``upsized_clock_buffers`` therefore runs the power check at release
+1.1's 35.15 mW. On copies of release12_r1's final layout the clean one read
+33.883 mW and passed that bound, and the fault (933 buffers swapped) read
+40.429 mW and failed with ``IDLE POWER FAIL: full-load standard-cell power
+is 40.429 mW, limit 35.1 mW``.
 
 Release 1.1's configuration also had an entry for the dead-cell check,
 which read release 1.0's final database and failed with ``FAIL: 130 cells

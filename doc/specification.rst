@@ -445,7 +445,7 @@ Leaf gates          ICGx4 at the centre of their flops, split every 30 um of
                     spread, each copy with the gate's clock, enable and test
                     enable
 Below the gates     the tree builder's trees of BUFx4, BUFx8 and BUFx12f, in
-                    clusters of up to 16 flops within 40 um
+                    clusters of up to 40 flops within 80 um
 SRAM gates          ICGx4 beside each macro's clock pin. The shape tables' gates
                     are fed beside a front-end leaf buffer, and each buffer
                     half's gates by a BUFx12f at the half's gate
@@ -457,10 +457,11 @@ target is the mean arrival of the flop group that holds the 98th percentile
 of the flops. Each unit gate is delayed first by what every group below it
 needs, then each leaf gate, so that most of the delay is shared, and the
 target is taken again after these shared delays. Each remaining group then
-gets BUFx2 cells until it lies within 50 ps below the target. The SRAM
-clock pins are held 20 ps below that window, because every SRAM input needs
-50 ps of hold and the read paths have room. The window, the lead and the
-trim's 15 ps steps stay inside the 80 ps skew limit.
+gets BUFx2 cells until it lies within 35 ps below the target (a 70 ps
+window). The SRAM clock pins are held 20 ps below that window, because
+every SRAM input needs 50 ps of hold and the read paths have room. The
+window, the lead and the trim's 15 ps steps stay inside the 80 ps skew
+limit.
 
 Floorplan
 ---------
@@ -612,7 +613,9 @@ Release 1.2 adds a clock gate to every SRAM (section Clock gating) and
 builds the clock tree to its budget (section Clock tree). After routing, a
 power-recovery stage downsizes cells and moves SLVT cells to LVT on paths
 whose setup slack lies above a guard band, away from SRAM and port paths,
-and routes the changed nets again. Its sign-off configuration is
+and routes the changed nets again. A hold stage then times FF alone, as
+sign-off does, moves the cells of paths short of hold to RVT, and inserts
+hold buffers and routes again only if that is not enough. Its sign-off configuration is
 ``signoff/celadon_fmt_1_2.toml``, which includes the same locked limits,
 keeps release 1.1's ports, pins, pin order and outline against
 ``flow/pnr/celadon_fmt_pins.def``, and adds the release's own goals: at

@@ -91,3 +91,44 @@ to 30 ps later than that estimate, most of it on the long trunk nets, and
 the latest sink ended at 335.6 ps from the mux. Routing the four trunk nets
 at twice the width and spacing (trial t13, the same tree stage as t12)
 stalled detailed routing on "Rect Only" violations and was dropped.
+
+Leaf clusters and the trim window
+---------------------------------
+
+Release12_r1 missed the full-load clock bound (5.476 against 5.0 mW). Its
+tree had 613 tree buffers, 161 of them BUFx8 leaf buffers for clusters of
+up to 16 flops within 40 um, and 320 trim buffers. These trials ran the
+tree stage on release12_r1's own placed database
+(``build/pnr/7_dplace.odb`` of that run) at six threads, and read each
+result on the placement's wire estimate: the tree report at SS, the idle
+power script's full-load clock group (``scripts/idle_power.tcl ...
+estimate``), and the worst flop or SRAM clock-pin slew at TT. Row r1 is
+release12_r1's own tree-stage database read the same way; its final,
+extracted figures were 5.476 mW and 266.7 to 320.6 ps.
+
+=====  =====  ======  ============  =====  =====  ====  =========  =======
+Trial  Flops  Within  From the mux  Skew   BUFx8  Trim  Clock, mW  Slew TT
+=====  =====  ======  ============  =====  =====  ====  =========  =======
+r1     16     40 um   252.4-290.0   37.6   161    320   5.510      43.4
+t14    16     40 um   254.1-284.6   30.5   161    389   5.496
+t15    24     50 um   254.1-284.6   30.5   113    414   5.224
+t16    32     60 um   254.1-284.6   30.5   87     380   5.049      43.4
+t17    24     50 um   252.4-291.4   38.9   113    305   5.181
+t18    40     80 um   254.1-285.3   31.2   71     365   4.949      44.5
+t19    32     60 um   252.4-292.4   40.0   87     255   4.982      43.4
+t20    48     100 um  254.1-286.0   31.9   64     356   4.892      53.8
+=====  =====  ======  ============  =====  =====  ====  =========  =======
+
+Insertion and skew are in ps at SS, slew in ps at TT; an empty slew cell
+was not measured. The trim window was 70 ps in t14 to t16, t18 and t20,
+and 50 ps (as in r1) in t17 and t19. Idle power read 2.1 to 2.2% of full
+load in every trial.
+
+Larger clusters took leaf buffers out and the clock group down by up to
+0.62 mW, with no change to the latest sink, which the trim target sets.
+The wider window left more groups untrimmed below the target and placed
+the target lower: it took the latest sink 7 ps down for about 0.04 mW more
+trim (t15 against t17). Trial t20 brought the worst clock slew at TT to
+53.8 ps on the estimate, near the 60 ps limit, so t18 (40 flops within
+80 um, a 70 ps window) became the tree stage of the release build that
+follows release12_r1. Its extracted figures are in that run's record.
