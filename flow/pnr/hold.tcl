@@ -66,7 +66,11 @@ if {$step eq "repair"} {
   read_db $results/14_recover.odb
   set block [ord::get_db_block]
   source [file join [file dirname [info script]] backend_settings.tcl]
-  extract_to $results/hold_before.spef
+  # Time the recovery's extraction of the same wires
+  # Extraction in this session would drop the router's patches from the
+  # database that it writes: a trial wrote such a database and sign-off
+  # found 18,560 V1 end-cap misses in the GDS.
+  file copy -force $results/recover_after.spef $results/hold_before.spef
   read_timing $results/hold_before.spef FF
   set hold_before [worst_slack min FF]
   report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $reports/hold_FF_before.rpt
@@ -218,6 +222,14 @@ if {$step eq "check"} {
   set stream [open $reports/hold_check.tsv a]
   puts $stream "$mode\t$corner\t[format %.3f $setup]\t[format %.3f $hold]"
   close $stream
+  set slew_over [sta::max_slew_violation_count]
+  set capacitance_over [sta::max_capacitance_violation_count]
+  note [format "after, %s %s: %d pins over their slew limit, %d over their capacitance limit" \
+          $mode $corner $slew_over $capacitance_over]
+  if {$slew_over > 0 || $capacitance_over > 0} {
+    error [format "Hold: %s %s has %d pins over their slew limit and %d over their capacitance limit" \
+             $mode $corner $slew_over $capacitance_over]
+  }
   if {$corner eq "SS" && $setup < $setup_goal} {
     error [format "Hold: %s SS setup %.2f ps is below the %.1f ps goal" $mode $setup $setup_goal]
   }

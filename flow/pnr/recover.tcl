@@ -204,6 +204,13 @@ if {$step eq "size"} {
   extract_to $results/recover_before.spef
   read_timing $results/recover_before.spef SS
 
+  # Hold slew 10% inside the cells' limit while cells change
+  # The changes are judged on the old wires. In a trial on release12_r1's
+  # database an INVx3 downsized to INVx1 on a nine-load lane net met the
+  # 320 ps limit at SS there, and read 329 ps in sign-off once its net was
+  # routed again. The check step judges the routed result at the limit.
+  set_max_transition 288 [current_design]
+
   # Time the database as it stands
   set setup_before [worst_slack max SS]
   set hold_before [worst_slack min SS]
@@ -717,6 +724,14 @@ if {$step eq "check"} {
     note [format "rerouted wires cost up to %.2f ps of setup against the prediction" $shift]
     if {$setup_after < $setup_goal} {
       reject [format "SS setup %.1f ps is below the %.1f ps goal" $setup_after $setup_goal]
+    }
+    set slew_over [sta::max_slew_violation_count]
+    set capacitance_over [sta::max_capacitance_violation_count]
+    save_figure slew_over_SS_after $slew_over
+    save_figure capacitance_over_SS_after $capacitance_over
+    note [format "after, SS: %d pins over their slew limit, %d over their capacitance limit" $slew_over $capacitance_over]
+    if {$slew_over > 0 || $capacitance_over > 0} {
+      reject [format "%d pins over their slew limit and %d over their capacitance limit at SS" $slew_over $capacitance_over]
     }
   }
 
