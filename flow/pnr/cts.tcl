@@ -349,9 +349,9 @@ detailed_placement
 # builder takes them from every flavour, SLVT included. Skew is trimmed
 # below instead. Clusters of up to 40 flops within 80 um: on release
 # 1.2's placed database, against 16 within 40 um, they took the BUFx8 leaf
-# buffers from 170 to 71 and the tree stage's full-load clock estimate
+# buffers from 161 to 71 and the tree stage's full-load clock estimate
 # from 5.510 to 4.949 mW, with the worst flop clock slew at TT at 44.5 ps
-# on the estimate (runs/tree_1_2.rst, trials t12 and t18). 48 within
+# on the estimate (runs/tree_1_2.rst, rows r1 and t18). 48 within
 # 100 um read 4.892 mW and 53.8 ps, too near the 60 ps limit.
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
