@@ -58,3 +58,53 @@ Stopped release runs
   iterations, 24 of them "Rect Only" on ``clknet_trunk_1`` and
   ``clknet_trunk_2``. It was stopped, and the trunk went back to the default
   width (commit ``f59b2fa``).
+
+Hold stage and recovery trials after release12_r1
+-------------------------------------------------
+
+These trials ran on copies of release12_r1's build (commit ``271323d``'s
+layout) before the release run that follows it.
+
+- **Hold stage, first version** (``flow/pnr/hold.tcl`` of ``2434448`` with
+  its buffer step aimed at 8 ps), on release12_r1's ``14_recover.odb``:
+  FF hold read 2.65 ps, as in sign-off. Two cells of the short path went to
+  RVT (6.67 ps), one HB cell went in (8.01 ps predicted), and every signal
+  net was routed again with no router violation. The check then read FF
+  hold 6.29 ps and SS setup 19.92 ps in both modes. The 1.7 ps lost to the
+  reroute is why buffers aim 3.6 ps over the goal. Since a flavour swap
+  moves no wire, the stage now inserts buffers only below the 5.4 ps floor.
+  On the unrepaired database the check failed as it should::
+
+    Error: hold.tcl, 227 Hold: func FF hold 2.65 ps is below the 5.4 ps floor
+
+- **Recovery with LVT to RVT moves, and the hold stage** (``2434448``), from
+  release12_r1's ``13_eco.odb`` through sign-off: the size step tried
+  12,717 flavour moves and the timing repair restored 2,819 of them, mostly
+  SLVT ones, so that the predicted TT power was 48.912 mW against 48.641 mW
+  with SLVT to LVT alone. The routed result was kept (SS setup +12.4 ps,
+  FF hold 2.1 ps), and the hold stage moved three cells to RVT (6.14 ps).
+  Sign-off then read hold +6.144 ps at FF and setup +12.4 ps, and failed on
+  four checks: routing, DRC and LVS, because the hold stage had extracted
+  before writing its database, which drops the router's patches (18,560 of
+  'enclosure of V1 by M2 on one side', 10 shapes of the database missing
+  from the GDS); slew at SS on 30 pins behind
+  ``u_lanes/g_quarter[3].u_quarter/_134_``, an INVx3 that the recovery had
+  downsized to INVx1 on a nine-load net (329 ps against 320 ps once
+  rerouted); and the stale pending row of the hold goal. Commits
+  ``9481e3f`` (SLVT to LVT alone), ``437d18b`` (no extraction before the
+  write, a 288 ps slew limit while cells change, and slew and capacitance
+  checks after the reroute and in the hold stage) and ``5bd68da`` (the row
+  removed) followed.
+- The recovery and hold stage of ``437d18b`` ran once more from that
+  ``13_eco.odb``: 9,267 cells changed, predicted TT power 48.629 mW against
+  50.690 mW before (timer's default activity), and the routed result was
+  kept with SS setup +17.8 ps (13.3 ps below the prediction on one
+  endpoint), SS hold +13.5 ps, FF hold 3.0 ps and no pin over its slew or
+  capacitance limit at SS. The hold stage moved two cells to RVT, and its
+  checks read FF hold 7.03 ps and SS setup 17.83 ps in both modes, with no
+  pin over a limit. That build's sub-make then started the new tree stage,
+  because the clone held the new ``cts.tcl``, and it was stopped before
+  sign-off.
+- Release run ``release12_c`` (``2434448``) was stopped in synthesis to
+  take the new tree stage, and ``release12_d`` (``9481e3f``) in detailed
+  routing when the trial above showed the lost patches and the slew miss.

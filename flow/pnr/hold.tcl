@@ -7,10 +7,13 @@
 # (u_writer/write_data[487] to wd_in[103] of u_buffer/u_bank_h0_b3) whose
 # setup at SS had 430 ps to spare. This stage times FF alone, as sign-off
 # does, and repairs what remains:
-#   1. cells on a short path go from LVT or SLVT to RVT, which keeps every
-#      shape and wire;
-#   2. if hold is still below the floor, hold buffers go in, and the signal
-#      nets are routed again.
+#   1. cells on a short path, and then its launching register, go from LVT
+#      or SLVT to RVT, which keeps every shape and wire;
+#   2. if hold is still below the floor, hold buffers go in, and their nets
+#      are routed again (every signal net if that fails). This is the last
+#      resort: in run release12_e nine hold buffers read 8.00 ps in this
+#      session, and the check after routing read 3.04 ps on a path that no
+#      buffer had touched.
 # The check step then times each corner and mode in a session of its own.
 
 set step $::env(HOLD_STEP)
@@ -78,47 +81,59 @@ if {$step eq "repair"} {
   set stream [open $reports/hold_changes.tsv w]
   puts $stream "cell\tbefore\tafter\tclass"
 
-  # Move the data-path cells of each short path to RVT
-  # Only cells between the launching register's output and the endpoint
-  # move, never a clock cell, register or SRAM. A cell that another
-  # endpoint's setup needs is judged by the SS check below.
+  # Move the cells of each short path to RVT
+  # First the cells between the launching register's output and the
+  # endpoint, never a clock cell, the capturing register or an SRAM; then,
+  # for the paths still short, the launching register itself. Its clock
+  # pin stays in place, and its slower output costs setup on its other
+  # paths, which the SS check below judges. In run release12_e the short
+  # paths ran from writer data registers through one RVT inverter straight
+  # to SRAM data inputs, so only the registers were left to move.
   set swapped [dict create]
-  for {set round 0} {$round < 10} {incr round} {
-    set paths [hold_endpoints $hold_target]
-    if {[llength $paths] == 0} {
-      break
-    }
-    set batch 0
-    foreach path $paths {
-      set started 0
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port]} {
-          set started 1
-          continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
-          # The launching register: the data path starts at its output
-          set started 1
-          continue
-        }
-        if {!$started || [dict exists $swapped [$inst getName]]} {
-          continue
-        }
-        set rvt [rvt_master $master]
-        if {$rvt ne ""} {
-          dict set swapped [$inst getName] [list [$master getName] $rvt]
-          replace_cell [$inst getName] $rvt
-          incr batch
+  foreach phase {data launch} {
+    for {set round 0} {$round < 10} {incr round} {
+      set paths [hold_endpoints $hold_target]
+      if {[llength $paths] == 0} {
+        break
+      }
+      set batch 0
+      foreach path $paths {
+        set started 0
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port]} {
+            set started 1
+            continue
+          }
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+            if {!$started && $phase eq "launch" && ![dict exists $swapped [$inst getName]]
+                && [regsub {_ASAP7_75t_(L|SL)$} [$master getName] {_ASAP7_75t_R} rvt]
+                && [[ord::get_db] findMaster $rvt] ne "NULL"} {
+              dict set swapped [$inst getName] [list [$master getName] $rvt]
+              replace_cell [$inst getName] $rvt
+              incr batch
+            }
+            set started 1
+            continue
+          }
+          if {$phase ne "data" || !$started || [dict exists $swapped [$inst getName]]} {
+            continue
+          }
+          set rvt [rvt_master $master]
+          if {$rvt ne ""} {
+            dict set swapped [$inst getName] [list [$master getName] $rvt]
+            replace_cell [$inst getName] $rvt
+            incr batch
+          }
         }
       }
-    }
-    note [format "round %d: %d endpoints below %.1f ps, %d cells to RVT, FF hold %.2f ps" \
-            $round [llength $paths] $hold_target $batch [worst_slack min FF]]
-    if {$batch == 0} {
-      break
+      note [format "%s round %d: %d endpoints below %.1f ps, %d cells to RVT, FF hold %.2f ps" \
+              $phase $round [llength $paths] $hold_target $batch [worst_slack min FF]]
+      if {$batch == 0} {
+        break
+      }
     }
   }
   dict for {name change} $swapped {
@@ -140,7 +155,51 @@ if {$step eq "repair"} {
     foreach net [$block getNets] {
       dict set pin_counts [$net getName] [$net getITermCount]
     }
-    remove_fillers
+
+    # Clear the fill and decap cells around the short paths
+    # The hold buffers go beside the cells of these paths, so that the
+    # legalizer needs free sites there. Every other fill and decap cell
+    # keeps its place, whose shapes already clear the routed wires, and
+    # every placed cell is locked, so that only the new cells move.
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {5 * $dbu}]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set windows [dict create]
+    foreach path [hold_endpoints $hold_target] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        set x1 [expr {[$box xMin] - $margin}]
+        set x2 [expr {[$box xMax] + $margin}]
+        for {set row [expr {([$box yMin] - $margin) / $row_height}]} {$row <= ([$box yMax] + $margin) / $row_height} {incr row} {
+          dict lappend windows $row [list $x1 $x2]
+        }
+      }
+    }
+    set cleared_spacers 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $row_height}]
+      if {![dict exists $windows $row]} {
+        continue
+      }
+      set x2 [expr {$x + [[$inst getMaster] getWidth]}]
+      foreach window [dict get $windows $row] {
+        if {$x < [lindex $window 1] && $x2 > [lindex $window 0]} {
+          odb::dbInst_destroy $inst
+          incr cleared_spacers
+          break
+        }
+      }
+    }
+    note "$cleared_spacers fill and decap cells cleared within 5 um of the short paths"
     global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
@@ -150,48 +209,98 @@ if {$step eq "repair"} {
       }
     }
     repair_hold $hold_target
+    detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    detailed_placement
-    check_placement -verbose
-    set added 0
+    set added {}
     foreach inst [$block getInsts] {
       if {![dict exists $masters [$inst getName]]} {
         puts $stream "[$inst getName]\t-\t[[$inst getMaster] getName]\tbuffer"
-        incr added
+        lappend added $inst
       }
     }
-    note [format "%d hold buffers, predicted FF hold %.2f ps" $added [worst_slack min FF]]
+    note [format "%d hold buffers, predicted FF hold %.2f ps" [llength $added] [worst_slack min FF]]
+
+    # Fill the cleared sites with plain fill, which has only the rails
+    set fill_masters {}
+    foreach flavour {L R SL} {
+      foreach kind {FILLERxp5 FILLER} {
+        lappend fill_masters ${kind}_ASAP7_75t_$flavour
+      }
+    }
+    filler_placement -prefix HOLD_FILLER_ $fill_masters
+    global_connect
+    check_placement -verbose
+
+    # Route the nets of the new and changed cells again
+    # Only these nets lose their wires, so that every other net keeps the
+    # extraction that the recovery's checks judged.
     global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
     if {[file exists $reports/congestion_hold.rpt] && [file size $reports/congestion_hold.rpt] > 0} {
       error "Hold: global routing left overflow, see $reports/congestion_hold.rpt"
     }
-    fill_rows
-
-    # Route every signal net again in detail, on the kept guides
-    # As in the timing ECO: routed around the old wires, the router has
-    # stopped on a pin without an access point (DRT-1231) on a net that no
-    # change touched.
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    set changed_nets [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+          }
+        }
       }
     }
-    note "$cleared signal wires cleared"
-    file delete $reports/hold_route_drc.rpt
-    detailed_route -output_drc $reports/hold_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-    if {![design_is_routed]} {
-      error "Hold: nets are left unrouted"
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![$net isSpecial] && (![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [$net getITermCount])} {
+        dict set changed_nets $name $net
+      }
     }
-    if {[file exists $reports/hold_route_drc.rpt]} {
-      set drc [open $reports/hold_route_drc.rpt]
-      set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-      close $drc
-      if {$violations > 0} {
-        error "Hold: $violations routing violations, see $reports/hold_route_drc.rpt"
+    dict for {name net} $changed_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    note "[dict size $changed_nets] nets to route again"
+    proc route_clean {} {
+      file delete $::reports/hold_route_drc.rpt
+      if {[catch {detailed_route -output_drc $::reports/hold_route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+        note "the router stopped: $message"
+        return 0
+      }
+      if {![design_is_routed]} {
+        note "nets are left unrouted"
+        return 0
+      }
+      if {[file exists $::reports/hold_route_drc.rpt]} {
+        set drc [open $::reports/hold_route_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+        close $drc
+        if {$violations > 0} {
+          note "$violations routing violations"
+          return 0
+        }
+      }
+      return 1
+    }
+
+    # Route every signal net again if that fails
+    # The timing ECO's router once stopped on a pin without an access point
+    # (DRT-1231) on a net that no change touched, when it routed around
+    # the old wires.
+    if {![route_clean]} {
+      set cleared 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      note "$cleared signal wires cleared, routing every signal net again"
+      if {![route_clean]} {
+        error "Hold: routing failed, see $reports/hold_route_drc.rpt"
       }
     }
     set antenna_violations [check_antennas -report_file $reports/antenna_hold.rpt]
