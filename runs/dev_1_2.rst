@@ -108,3 +108,30 @@ layout) before the release run that follows it.
 - Release run ``release12_c`` (``2434448``) was stopped in synthesis to
   take the new tree stage, and ``release12_d`` (``9481e3f``) in detailed
   routing when the trial above showed the lost patches and the slew miss.
+- ``release12_e`` (clean clone of ``437d18b``, the hold goal's pending row
+  still in ``tb/pending``) built the new tree (365 trim buffers, as trial
+  t18), and its timing ECO read setup +17.1 ps and hold -11.4 ps before
+  repairing. The recovery changed 9,260 cells and kept its routed result:
+  SS setup +11.5 ps (10.79 ps below the prediction on one endpoint), SS
+  hold +11.9 ps, FF hold 3.2 ps, no pin over its slew or capacitance limit
+  at SS. The hold stage moved one data-path cell to RVT (3.16 ps), found
+  nothing else to move on the short paths, which run from writer data
+  registers through one RVT inverter to the ``wd_in`` pins of the fourth
+  bank pair, and inserted nine HB4xp67 cells, after which its own session
+  read 8.00 ps. After every signal net was routed again the check read
+  3.04 ps on ``u_writer/write_data[480]`` to ``wd_in[96]`` of
+  ``u_buffer/u_bank_h1_b3``, a path that no buffer had touched, and
+  stopped the build::
+
+    Error: hold.tcl, 239 Hold: func FF hold 3.04 ps is below the 5.4 ps floor
+
+- On a copy of ``release12_e``'s recovered database, the hold stage of
+  ``83eb2b9`` moved the ten launching registers of the remaining short
+  paths to RVT, with no wire changed. Its checks read FF hold 8.00 ps,
+  SS setup +11.48 ps and SS hold +11.89 ps, and no pin over its slew or
+  capacitance limit, in both modes.
+- The buffer step's new routing of the changed nets alone, tried on another
+  copy of that database, stopped on DRT-1231 (a pin without an access
+  point, ``u_lanes/g_quarter[0].u_quarter/g_lane[6].u_lane/base[7]$_DFF_P_/SI``,
+  on a net that no change touched), and the stage fell back to routing
+  every signal net.

@@ -37,3 +37,10 @@ A blank cell was not measured in that run.
 | release12_a | acef70d, clean clone | stopped by mistake in detailed routing | | | | 0 | | | | [dev_1_2.rst](dev_1_2.rst) |
 | release12_b | 3b263ed, clean clone | stopped: detailed routing stalled on Rect Only violations of the double-width clock trunk | +10.3 (global route) | | +10.0 (global route) | 0 | 34 to 40 router violations | | | [dev_1_2.rst](dev_1_2.rst) |
 | release12_r1 | f59b2fa, moved to 271323d before the power recovery, clean clone | release 1.2: `make signoff` (SIGNOFF FAIL celadon_fmt_1_2 on the hold goal alone; every other check passes), then signoff --release (SIGNOFF FAIL on the hold goal and on one fault entry that cannot be judged; 12 of 13 faults caught) | +23.9 | 0 | +2.6 (FF) | 0 | 0 router markers at write, 201 read back; DRC pass | 48,952 placed | 6,402 | [release12_r1.rst](release12_r1.rst) |
+| tree_1_2b | tree stage alone on release12_r1's placed database, scripts of 2434448 with the trial's cluster and window settings | clock tree, trials t14 to t20 | | | | | | | | [tree_1_2.rst](tree_1_2.rst) |
+| hold_t1 | hold stage of 2434448 on release12_r1's recovered database | hold stage with one hold buffer and every net routed again; checks pass | +19.9 | | +6.3 (FF) | 0 | 0 router violations | | | [dev_1_2.rst](dev_1_2.rst) |
+| dev_12b | 2434448 from release12_r1's timing ECO database, through sign-off | SIGNOFF FAIL: routing, DRC and LVS (patches dropped by the hold stage), slew at SS, stale pending row | +12.4 | 0 | +6.1 (FF) | 0 | | | | [dev_1_2.rst](dev_1_2.rst) |
+| release12_c | 2434448, clean clone | stopped in synthesis for the new tree stage | | | | | | | | [dev_1_2.rst](dev_1_2.rst) |
+| release12_d | 9481e3f, clean clone | stopped in detailed routing when dev_12b failed | | | | | | | | [dev_1_2.rst](dev_1_2.rst) |
+| release12_e | 437d18b, clean clone | stopped by the hold stage's check: FF hold 3.04 ps after nine hold buffers and a full reroute | +11.8 (flow) | 0 | +3.0 (FF, flow) | 0 | 0 router violations | | | [dev_1_2.rst](dev_1_2.rst) |
+| hold_t2 | hold stage of 83eb2b9 on release12_e's recovered database | ten launching registers to RVT; checks pass in both modes | +11.5 (flow) | | +8.0 (FF, flow) | | | | | [dev_1_2.rst](dev_1_2.rst) |
