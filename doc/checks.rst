@@ -329,8 +329,9 @@ below). Each bound was seen to fail on its own on release 1.1's layout
 (``runs/release11_before``). On release 1.2's layout of run release12_r1
 (``--release``) 12 of the 13 entries were caught. ``upsized_clock_buffers``
 could not be judged there, because the clean layout missed the 33.4 mW
-bound at which the entry was then judged. The failures below were seen on
-earlier layouts, with the same bad inputs:
+bound at which the entry was then judged. On the layout of run
+release12_r2 (``--release``) all 13 were caught. The failures below were
+seen on earlier layouts, with the same bad inputs:
 
 ==========================  ===============================================================  ==============================
 Fault                       Failure seen                                                     Layout and run
@@ -366,7 +367,9 @@ default bounds the insertion check prints the text that its entry names.
 Release 1.2's layout misses the 33.4 mW standard-cell bound (``tb/pending``),
 so a clean copy fails it too and the fault could not be told apart. The
 entry ``upsized_clock_buffers`` therefore runs the power check at release
-1.1's 35.15 mW. On copies of release12_r1's final layout the clean one read
+1.1's 35.15 mW. Run release12_r2's layout meets the 33.4 mW bound (33.091
+mW), and its fault read 38.363 mW against 35.15 mW; the entry keeps the
+release 1.1 bound, which the release was run with. On copies of release12_r1's final layout the clean one read
 33.883 mW and passed that bound, and the fault (933 buffers swapped) read
 40.429 mW and failed with ``IDLE POWER FAIL: full-load standard-cell power
 is 40.429 mW, limit 35.1 mW``.
