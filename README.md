@@ -34,7 +34,8 @@ stage ran (the record says why).
 
 `signoff run signoff/celadon_fmt_1_2.toml` ended with
 `SIGNOFF PASS celadon_fmt_1_2`, and the `--release` run with
-`SIGNOFF PASS celadon_fmt_1_2: 31 passed`, with all 13 fault entries caught. Every project check passes except one of release 1.2's own
+`SIGNOFF PASS celadon_fmt_1_2: 31 passed`, with all 13 fault entries
+caught. Every project check passes except one of release 1.2's own
 targets: the clock insertion from the mux, 316.5 ps at SS against 300 ps,
 which stands in `tb/pending` after three kinds of attempt.
 
