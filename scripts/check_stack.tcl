@@ -1,7 +1,7 @@
 # Seven-metal platform check
 
-set removed_layers {M8 M9 V7 V8 V9 Pad}
-set removed_metals {8 9 10}
+set removed_layers {M8 M9 V7 V8 V9}
+set removed_metals {8 9}
 set layer_pattern "\\m([join $removed_layers |])\\M"
 
 if {$argc != 1} {
@@ -278,6 +278,21 @@ foreach {path splitter} $reduced_paths {
   if {$problems == $problems_before} {
     puts "check_stack: $path matches the kit less $dropped sections that name [join $removed_layers {, }]"
   }
+}
+
+# Check that Pad stays, one routing level above M7
+set lef [read_bytes [file join $reduced_dir lef/asap7_tech_1x_201209.lef]]
+if {![regexp -line {^LAYER Pad\s*$} $lef]} {
+  fail "lef/asap7_tech_1x_201209.lef: LAYER Pad is missing"
+}
+regexp -line {^LayerCount\s+(\d+)} [read_bytes [file join $kit_dir rcx_patterns.rules]] -> kit_count
+set rules [read_bytes [file join $reduced_dir rcx_patterns.rules]]
+set expected_count [expr {$kit_count - [llength $removed_metals]}]
+if {![regexp -line {^LayerCount\s+(\d+)} $rules -> count] || $count != $expected_count} {
+  fail "rcx_patterns.rules: LayerCount [expr {[info exists count] ? $count : {missing}}], expected $expected_count with Pad at level $expected_count"
+}
+if {![regexp -line "^Metal $expected_count " $rules]} {
+  fail "rcx_patterns.rules: no rules for Pad at level $expected_count"
 }
 
 if {$problems > 0} {

@@ -1,7 +1,7 @@
 # Seven-metal ASAP7 platform
 
-set removed_layers {M8 M9 V7 V8 V9 Pad}
-set removed_metals {8 9 10}
+set removed_layers {M8 M9 V7 V8 V9}
+set removed_metals {8 9}
 
 if {$argc != 1} {
   puts "usage: tclsh reduce_stack.tcl TARGET_DIR"
