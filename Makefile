@@ -11,7 +11,8 @@ NETLIST = $(BUILD)/synth/celadon_fmt.v
 PNR = $(BUILD)/pnr
 
 .PHONY: all platform check-stack synth floorplan scan pdn place stitch repair dplace clean \
-  vectors model-check power-sources function signoff reset-check scan-check check-floorplan early ci
+  vectors model-check power-sources function signoff reset-check scan-check check-floorplan early ci \
+  check-netlist
 .DELETE_ON_ERROR:
 
 all: dplace
@@ -70,6 +71,10 @@ $(NETLIST): $(BUILD)/synth/synth.hash
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_RESULTS)/1_2_yosys.sdc $(BUILD)/synth/celadon_fmt.sdc
+
+# Check that synthesis kept the register copies of the RTL
+check-netlist: $(NETLIST)
+	tclsh scripts/check_register_copies.tcl $(NETLIST)
 
 # Place and route stages, one OpenROAD run each
 PNR_COMMON = flow/pnr/libraries.tcl $(SDC_FILE) $(PLATFORM_DIR).md5
@@ -177,7 +182,7 @@ signoff: backend
 	exit $$status
 
 # Continuous integration
-ci: model-check check-stack function reset-check dplace check-floorplan scan-check early
+ci: model-check check-stack check-netlist function reset-check dplace check-floorplan scan-check early
 
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/orfs $(PNR)

@@ -19,13 +19,19 @@ module fmt_reset_tree #(
   end
 
   // West and east branches
-  always_ff @(posedge clk) begin
-    reset_branch <= {2{reset_root}};
+  // Each copy is a kept flop of its own. Synthesis would otherwise merge
+  // the copies, whose inputs are equal, into one flop that drives the die.
+  for (genvar side = 0; side < 2; side++) begin : g_branch
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_branch[side] <= reset_root;
+    end
   end
 
   // One leaf for each unit
-  always_ff @(posedge clk) begin
-    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
+    (* keep *)
+    always_ff @(posedge clk) begin
       reset_leaf[leaf] <= reset_branch[leaf >= LEAVES / 2];
     end
   end

@@ -116,6 +116,7 @@ views: finish gds liberty
 SKEW_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SKEW_DB=$(BE)/final.odb
 check-backend: views
 	status=0; \
+	tclsh scripts/check_register_copies.tcl $(NETLIST) || status=1; \
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(BE)/final.gds || status=1; \
 	$(foreach corner,$(CORNER_NAMES),env $(SKEW_ENV) SKEW_CORNER=$(corner) SKEW_SPEF=$(BE)/final_$(corner).spef \
 	  openroad -no_init -exit scripts/check_skew.tcl || status=1;) \
