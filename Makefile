@@ -5,6 +5,7 @@ THREADS = 4
 
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR = $(BUILD)/platform/asap7_7m
+ROUTER_PLATFORM_DIR = $(BUILD)/platform/asap7_7m_router
 SDC_FILE = flow/constraints/celadon_fmt.sdc
 RTL_FILES = rtl/fmt_pkg.sv $(filter-out rtl/fmt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NETLIST = $(BUILD)/synth/celadon_fmt.v
@@ -43,6 +44,11 @@ $(PLATFORM_DIR).md5: $(PLATFORM_DIR).hash
 	tclsh scripts/check_stack.tcl $(PLATFORM_DIR)
 	cd $(PLATFORM_DIR) && find . -type f | sort | xargs md5sum > $(abspath $@)
 
+# The router's view of the platform, without Pad
+$(ROUTER_PLATFORM_DIR).md5: $(PLATFORM_DIR).md5
+	tclsh flow/platform/reduce_stack.tcl $(ROUTER_PLATFORM_DIR) -router
+	cd $(ROUTER_PLATFORM_DIR) && find . -type f | sort | xargs md5sum > $(abspath $@)
+
 check-stack: platform
 	tclsh scripts/check_stack.tcl $(PLATFORM_DIR)
 
@@ -76,9 +82,9 @@ $(NETLIST): $(BUILD)/synth/synth.hash
 check-netlist: $(NETLIST)
 	tclsh scripts/check_register_copies.tcl $(NETLIST)
 
-# Place and route stages, one OpenROAD run each
-PNR_COMMON = flow/pnr/libraries.tcl $(SDC_FILE) $(PLATFORM_DIR).md5
-PNR_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) RESULTS_DIR=$(abspath $(PNR)) \
+# Place and route stages, one OpenROAD run each, on the router's view
+PNR_COMMON = flow/pnr/libraries.tcl flow/pnr/technology.tcl $(SDC_FILE) $(ROUTER_PLATFORM_DIR).md5
+PNR_ENV = PLATFORM_DIR=$(abspath $(ROUTER_PLATFORM_DIR)) RESULTS_DIR=$(abspath $(PNR)) \
   SDC_FILE=$(abspath $(SDC_FILE)) NETLIST=$(abspath $(NETLIST)) THREADS=$(THREADS)
 run_stage = env $(PNR_ENV) openroad -no_init -exit -threads $(THREADS) -log $(PNR)/$(1).log flow/pnr/$(1).tcl
 

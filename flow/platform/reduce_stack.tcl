@@ -3,9 +3,19 @@
 set removed_layers {M8 M9 V7 V8 V9}
 set removed_metals {8 9}
 
-if {$argc != 1} {
-  puts "usage: tclsh reduce_stack.tcl TARGET_DIR"
+if {$argc < 1 || $argc > 2 || ($argc == 2 && [lindex $argv 1] ne "-router")} {
+  puts "usage: tclsh reduce_stack.tcl TARGET_DIR ?-router?"
   exit 1
+}
+
+# Drop Pad as well in the router's view
+# The detailed router takes routing and cut layers as alternating and
+# crashes in track assignment on M7 when Pad, a routing layer, lies directly
+# above it. Place and route therefore run on this view, and the finish stage
+# reads the routed block back onto the platform.
+if {$argc == 2} {
+  lappend removed_layers Pad
+  lappend removed_metals 10
 }
 set source_dir [file join $env(FLOW_HOME) platforms asap7]
 set target_dir [file normalize [lindex $argv 0]]

@@ -2,7 +2,9 @@
 
 BE = $(BUILD)/be
 PYTHON_EXE ?= python3
-BE_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) RESULTS_DIR=$(abspath $(BE)) \
+BE_ENV = PLATFORM_DIR=$(abspath $(ROUTER_PLATFORM_DIR)) RESULTS_DIR=$(abspath $(BE)) \
+  SDC_FILE=$(abspath $(SDC_FILE)) NETLIST=$(abspath $(NETLIST)) THREADS=$(THREADS)
+VIEW_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) RESULTS_DIR=$(abspath $(BE)) \
   SDC_FILE=$(abspath $(SDC_FILE)) NETLIST=$(abspath $(NETLIST)) THREADS=$(THREADS)
 run_backend = env $(BE_ENV) openroad -no_init -exit -threads $(THREADS) -log $(BE)/$(1).log flow/pnr/$(1).tcl
 CORNER_NAMES = SS TT FF
@@ -88,24 +90,26 @@ $(BE)/15_hold.odb: $(BE)/hold.hash
 	$(foreach mode,$(FUNC_SDC) $(SHIFT_SDC),$(foreach corner,SS FF,$(call run_hold,check,$(corner),$(mode)) &&)) true
 	mv $(BE)/hold_repaired.odb $@
 
-# Database, DEF, netlist, SDC, abstract and SPEF
+# Database, DEF, netlist, SDC, abstract and SPEF on the platform itself
 finish: $(BE)/final.odb
-$(BE)/finish.hash: $(BE)/15_hold.odb flow/pnr/finish.tcl $(PNR_COMMON) FORCE
+$(BE)/finish.hash: $(BE)/15_hold.odb flow/pnr/finish.tcl flow/pnr/export_def.tcl $(PLATFORM_DIR).md5 $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/final.odb: $(BE)/finish.hash
-	$(call run_backend,finish)
+	env DATABASE=$(BE)/15_hold.odb DEF_OUT=$(BE)/15_hold.def \
+	  openroad -no_init -exit -log $(BE)/export_def.log flow/pnr/export_def.tcl
+	env $(VIEW_ENV) openroad -no_init -exit -threads $(THREADS) -log $(BE)/finish.log flow/pnr/finish.tcl
 
 # GDS from the DEF and the platform's cell layouts
 gds: $(BE)/final.gds
 $(BE)/final.gds: $(BE)/final.odb flow/pnr/stream.py
-	env $(BE_ENV) $(PYTHON_EXE) flow/pnr/stream.py > $(BE)/stream.log 2>&1 || { tail $(BE)/stream.log; exit 1; }
+	env $(VIEW_ENV) $(PYTHON_EXE) flow/pnr/stream.py > $(BE)/stream.log 2>&1 || { tail $(BE)/stream.log; exit 1; }
 
 # Liberty views, one corner to a session
 liberty: $(foreach corner,$(CORNER_NAMES),$(BE)/celadon_fmt_$(corner).lib)
 # write_timing_model's view is timed again with the derates, and each
 # output gets an early arc of its own.
 $(BE)/celadon_fmt_%.lib: $(BE)/final.odb flow/pnr/timing_model_derated.tcl flow/pnr/timing_model.tcl $(FUNC_SDC)
-	env $(BE_ENV) CORNER=$* MODE_SDC=$(abspath $(FUNC_SDC)) \
+	env $(VIEW_ENV) CORNER=$* MODE_SDC=$(abspath $(FUNC_SDC)) \
 	  openroad -no_init -exit -threads $(THREADS) -log $(BE)/timing_model_$*.log flow/pnr/timing_model_derated.tcl
 
 views: finish gds liberty

@@ -5,8 +5,13 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
+
+# Read the routed block back onto the platform
+# Place and route ran on the router's view of the technology, which lacks
+# Pad, and the DEF carries every shape, patches included.
+source [file join [file dirname [info script]] technology.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $results/15_hold.odb
+read_def $results/15_hold.def
 
 # Read the flow constraints with the tree built
 set ::clock_tree_built 1

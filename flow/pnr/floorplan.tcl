@@ -6,12 +6,7 @@ file mkdir $results
 set_thread_count $::env(THREADS)
 
 # Read the seven-metal technology and the cells
-read_lef [glob $platform/lef/asap7_tech_*.lef]
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_128x64.lef
+source [file join [file dirname [info script]] technology.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
 
 # Link the netlist

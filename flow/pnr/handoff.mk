@@ -12,7 +12,7 @@ SIGNOFF_OUT = $(BUILD)/signoff_1_2
 views: mode-sdc
 mode-sdc: $(foreach mode,$(MODE_NAMES),$(BE)/celadon_fmt_$(mode).sdc)
 $(BE)/celadon_fmt_%.sdc: $(BE)/final.odb scripts/write_mode_sdc.tcl $(CONSTRAINTS_DIR)/%.sdc
-	env $(BE_ENV) MODE_SDC=$(abspath $(CONSTRAINTS_DIR)/$*.sdc) SDC_OUT=$(abspath $@) \
+	env $(VIEW_ENV) MODE_SDC=$(abspath $(CONSTRAINTS_DIR)/$*.sdc) SDC_OUT=$(abspath $@) \
 	  openroad -no_init -exit -threads $(THREADS) -log $(BE)/mode_sdc_$*.log scripts/write_mode_sdc.tcl
 
 # Read every view back with the tool that consumes it

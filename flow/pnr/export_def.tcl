@@ -1,0 +1,4 @@
+# DEF of a database
+
+read_db $::env(DATABASE)
+write_def $::env(DEF_OUT)
