@@ -378,9 +378,9 @@ The budgets also assume the traffic of the specification. The writers send
 every strip as 360 blocks in block order, pad a narrower frame to whole
 strips and send reserved bits as zero, and ``s_axis_tlast`` is ignored. The
 first beat of a strip leaves within 14 cycles of the strip's last block only
-while the DMA is not stalling. The input takes one block a cycle only while
-the DMA takes each strip's 320 beats at least as fast as the writers send
-the next strip's 360 blocks.
+under the condition that the interface description gives (section Output
+stream). The input takes one block a cycle only while the DMA keeps up, as
+that description defines it (section Input stream).
 
 Reset
 -----
@@ -438,10 +438,10 @@ Step   Command         Opcode  Fields (``s_axis_tdata``)            Needed
 Reserved bits are sent as zero. Blocks of mode 0 read no shape. A swap makes
 the old active table the shadow with its contents unchanged, so load a shape
 again before a later swap if both tables must hold it. Load every shape
-again after a reset, because a load still in the input register when reset
-arrives may or may not have been written. A set geometry command in the
-middle of a strip discards that strip's blocks (the interface description,
-section Where requests meet).
+again after a reset, because a load just before the reset may or may not
+have been written (the interface description, section Reset). A set
+geometry command in the middle of a strip discards that strip's blocks (the
+interface description, section Where requests meet).
 
 Scan chains
 -----------
@@ -479,7 +479,9 @@ To shift, hold ``clk`` low, raise ``scan_en`` and clock ``scan_clk`` at up to
 and a chain of odd length returns its pattern inverted unless an inverter on
 a link cancels it. One clock reaches every flop in each mode, so no chain
 has a lockup latch. Note that ``scan_out`` follows the last flop of its chain
-in functional mode too.
+in functional mode too. After ``scan_en`` has been high, the flops and both
+shape tables hold unknown values, so reset the block and load the shapes
+again before blocks use them.
 
 The stitch stage's log (``build/pnr/stitch.log``) gives each chain's flop
 count and wire length. The routed netlist (``build/be/final.v``) gives the

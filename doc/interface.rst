@@ -42,9 +42,12 @@ both formats. ``s_axis_tlast`` is not used, because strip boundaries follow
 from the block count.
 
 ``s_axis_tready`` does not depend on ``s_axis_tvalid`` in the same cycle.
-While the output keeps up and no reset is in progress, it is high in every
+While the DMA keeps up and no reset is in progress, it is high in every
 cycle, so the input takes one beat a cycle without a gap. It falls only
-when block 0 of a strip waits for a free buffer half, and in reset.
+when block 0 of a strip waits for a free buffer half, and in reset. The DMA
+keeps up when it takes each strip's 320 beats within 353 cycles of the
+strip's first beat being offered (360 cycles less the 12-cycle turnaround,
+plus the five beats inside the block).
 
 Output stream
 -------------
@@ -66,9 +69,11 @@ Marker                    Beat
 ``m_axis_tuser[0]``       beat 0 of line 0 of a strip that starts a frame
 ========================  ==============================================
 
-When ``m_axis_tready`` stays high, a strip's beats leave one per cycle
-without a gap, and the first beat of a strip leaves at most 14 cycles (12 by
-design) after the handshake of the strip's last block.
+From a strip's first beat until its last beat has left, ``m_axis_tvalid``
+stays high, so a beat leaves in every cycle in which ``m_axis_tready`` is
+high. When every earlier strip has been sent by the handshake of a strip's
+last block and ``m_axis_tready`` stays high from then on, the strip's first
+beat leaves at most 14 cycles (12 by design) after that handshake.
 
 Configuration state
 -------------------
@@ -108,6 +113,11 @@ Set geometry while a strip is being sent       The strip being sent keeps its ma
 Both buffer halves full                        Block 0 of the next strip waits in the input
                                                register, and ``s_axis_tready`` falls once the
                                                register is full. Commands behind it wait too.
+                                               A held block 0 leaves the input register on
+                                               the third edge after the handshake of the
+                                               315th beat of the strip that last used its
+                                               half, and ``s_axis_tready`` is high in the
+                                               cycle after that edge.
 ``m_axis_tready`` low                          The output holds its beat. Up to five beats
                                                wait inside. Input continues until both halves
                                                are full.
@@ -138,12 +148,12 @@ high. The minimum assertion is one cycle (``E1 = E0 + 1``).
   that was being sent is not completed.
 - S and T return to 1, table A becomes active, and the next strip starts a
   frame. The contents of the shape tables are kept. A load shape command
-  that left the input register before ``E0`` has been written. One still in
-  the input register at ``E0`` (the one accepted at ``E0``, or one waiting
-  behind block 0 of a strip for a free buffer half) may or may not have been
-  written, because beats leave the input register until the reset reaches
-  it at ``E0 + 3``. Load the shapes again after a reset before blocks use
-  them.
+  accepted before ``E0`` has been written, unless it was waiting behind
+  block 0 of a strip for a free buffer half in the cycle before ``E0``. That
+  one, and one accepted at ``E0``, may or may not have been written. Load
+  the shapes again after a reset before blocks use them.
+- An edge that samples ``rst_n`` low is a new ``E0`` even inside an earlier
+  reset's recovery, and its rules take precedence.
 
 ``scan_en`` must be low and ``clk`` running throughout. The block has one
 reset and one functional clock, so there is no reset of one clock domain

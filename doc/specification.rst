@@ -40,9 +40,10 @@ pixel ``p`` (0 to 31) lies on line ``p / 8`` of the row at column offset
 
 A frame is ``S`` strips wide (1 to 8, so 960 to 7680 pixels) and ``T`` tile
 rows high (1 to 1024). Strips arrive left to right, then tile row by tile
-row, so a frame is ``S x T`` strips. The reference writers pad a narrower
-frame to whole strips, so every strip is 960 pixels wide and holds exactly
-360 blocks.
+row, so a frame is ``S x T`` strips. The strip after the last strip of a
+frame starts the next frame, until the next set geometry or reset. The
+reference writers pad a narrower frame to whole strips, so every strip is
+960 pixels wide and holds exactly 360 blocks.
 
 Block format
 ------------
@@ -207,7 +208,9 @@ last used it has been read from the buffer. Stages 2 to 7 have no stall, so
 the blocks in flight never meet a full buffer. While a block is held,
 ``s_axis_tready`` falls once the input register is full. At full rate the
 output reads a strip in 320 beats against the input's 360 blocks, so a half
-is always free in time and the input never waits while the DMA keeps up.
+is free in time and the input never waits while the DMA keeps up. The
+interface description defines keeping up (section Input stream) and gives
+the edge on which a held block 0 leaves (section Where requests meet).
 
 Output
 ------
@@ -283,8 +286,9 @@ write never meet on one table.
 Turnaround
 ~~~~~~~~~~
 
-The first beat of a strip must leave within 14 cycles of the handshake of
-the strip's last block, when the DMA is not stalling. With the strip-complete
+When every earlier strip has been sent by the handshake of a strip's last
+block and ``m_axis_tready`` stays high from then on, the strip's first beat
+must leave within 14 cycles of that handshake. With the strip-complete
 flag in stage 7 and the first read in stage 8, the first beat is in the
 output register after stage 11 and leaves at the handshake of cycle 12. The
 reader is free by then, because the previous strip's last beat left at most
@@ -339,11 +343,11 @@ first later edge that samples it high.
 - From the cycle after ``E0``, ``s_axis_tready`` and ``m_axis_tvalid`` are
   low, so no transfer completes from edge ``E0 + 1`` on.
 - A block or command whose handshake falls on ``E0`` is discarded, with every
-  block and beat in flight and any strip partly written or partly sent. The
-  one exception is a load shape command still in the input register at
-  ``E0``, which may or may not be written, because beats leave the input
-  register until the reset reaches it at ``E0 + 3``. A load that left the
-  input register before ``E0`` has been written.
+  block and beat in flight and any strip partly written or partly sent,
+  except for load shape commands. A load shape command accepted before
+  ``E0`` has been written, unless it was waiting behind block 0 of a strip
+  for a free buffer half in the cycle before ``E0``. That one, and one
+  accepted at ``E0``, may or may not have been written.
 - ``s_axis_tready`` rises in the cycle after edge ``E1 + 3``, so the first
   transfer after reset can complete at edge ``E1 + 4``. ``m_axis_tvalid``
   stays low until a new strip is complete.
