@@ -261,6 +261,33 @@ the stage had not repaired, it failed with::
 Open items are listed in ``tb/pending``, the one list that the sign-off
 command reads beside the locked testbench.
 
+Platform and netlist checks
+---------------------------
+
+``scripts/check_stack.tcl`` compares the seven-metal platform with the
+installed kit, file by file. The technology LEF, the extraction rules, the
+KLayout technology, ``setRC.tcl`` and ``make_tracks.tcl`` must equal the
+kit's less the sections that name M8, M9, V7, V8 or V9, with the extraction
+levels above M9 renumbered, and every other file must be the kit's own. It
+also fails when ``LAYER Pad`` is missing, when ``LayerCount`` is not 8, or
+when no rules stand for Pad at level 8. ``make platform`` runs it, and on
+a platform built without Pad it failed with 9 problems, among them::
+
+    check_stack: FAIL lef/asap7_tech_1x_201209.lef: LAYER Pad is missing
+    check_stack: FAIL rcx_patterns.rules: LayerCount 7, expected 8 with Pad at level 8
+
+``scripts/check_register_copies.tcl`` reads the synthesized netlist and
+counts the flops of each register that the RTL copies on purpose, since
+synthesis merges registers whose inputs are equal. The reset tree must keep
+its root, both branches, all seven leaves and the quiet-hold flop (11
+flops), and each of the four lane quarters its own copy of the block
+operands (112 flops). ``make check-netlist`` runs it in CI, and ``make
+check-backend`` runs it first. On the netlist synthesized from commit
+``3f5d56f``, whose reset tree had its branches and leaves merged, it
+failed::
+
+    FAIL: fmt_reset_tree$celadon_fmt.u_reset_tree has 1 flops of reset_leaf, expected 7
+
 Fault tests
 -----------
 

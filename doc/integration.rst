@@ -43,6 +43,14 @@ Parasitics      ``build/be/final_SS.spef``, ``build/be/final_TT.spef``,
 Constraints     ``build/be/celadon_fmt_func.sdc``, ``build/be/celadon_fmt_shift.sdc``
 ==============  ==================================================================
 
+The views are written on the seven-metal platform that ``make platform``
+builds from the installed kit with ``flow/platform/reduce_stack.tcl``. It
+removes M8, M9, V7, V8 and V9 and keeps Pad, whose extraction rules move
+to level 8. Place and route run on a view of that platform without Pad,
+because OpenROAD's detailed router fails with a routing layer directly
+above M7, and the finish stage reads the routed block back onto the
+platform. No shape lies above M7.
+
 The netlist leaves out fill, decap and tap cells. The platform has one set
 of extraction rules, so the three SPEF files hold the same extraction under
 three names, and the corners differ only in their Liberty. Each timing model

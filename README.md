@@ -163,7 +163,11 @@ The project needs the machine's `signoff` command (the sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout, GNU patch and Python 3. The seven-metal platform is made at build
-time from the installed kit by `flow/platform/reduce_stack.tcl`. Every one of
+time from the installed kit by `flow/platform/reduce_stack.tcl`, which
+removes M8, M9, V7, V8 and V9 and keeps Pad. OpenROAD's detailed router
+crashes with Pad directly above M7, so place and route run on a view of the
+platform without Pad (`reduce_stack.tcl -router`), and the finish stage
+reads the routed block back onto the platform. Every one of
 these is installed on the machine or from Debian's packages by `.ci/run`, so
 no package stands in for one that was not served.
 
@@ -173,15 +177,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model self-test, the stack check, the bench with coverage and
-mutants through `signoff`, the four-state reset check, synthesis and the
+It runs the model self-test, the stack check, the register-copy check on
+the synthesized netlist, the bench with coverage and mutants through
+`signoff`, the four-state reset check, synthesis and the
 OpenROAD stages through detailed placement, the floorplan and scan check,
 the scan shift simulation and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
 | `make platform` | seven-metal platform under `build/platform` |
-| `make synth` | synthesis, `build/synth/celadon_fmt.v` |
+| `make synth`, `make check-netlist` | synthesis, `build/synth/celadon_fmt.v`, and the register-copy check on it |
 | `make dplace` | floorplan (pins from `flow/pnr/celadon_fmt_pins.def`), scan, grid, placement, stitching, repair, detailed placement in `build/pnr` |
 | `make vectors` | reference model self-test and test vectors in `tests/cases` |
 | `make function` | `signoff` lock, design, bench, coverage, mutants |
