@@ -13,6 +13,13 @@ source [file join [file dirname [info script]] technology.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
 read_def $results/15_hold.def
 
+# Mark the partial placement blockages soft again
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    $blockage setSoft
+  }
+}
+
 # Read the flow constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
