@@ -43,13 +43,14 @@ Parasitics      ``build/be/final_SS.spef``, ``build/be/final_TT.spef``,
 Constraints     ``build/be/celadon_fmt_func.sdc``, ``build/be/celadon_fmt_shift.sdc``
 ==============  ==================================================================
 
-The views are written on the seven-metal platform that ``make platform``
-builds from the installed kit with ``flow/platform/reduce_stack.tcl``. It
-removes M8, M9, V7, V8 and V9 and keeps Pad, whose extraction rules move
-to level 8. Place and route run on a view of that platform without Pad,
-because OpenROAD's detailed router fails with a routing layer directly
-above M7, and the finish stage reads the routed block back onto the
-platform. No shape lies above M7.
+``make platform`` builds the seven-metal platform from the installed kit
+with ``flow/platform/reduce_stack.tcl``. It removes M8, M9, V7, V8 and V9
+and keeps Pad, whose extraction rules move to level 8. Place and route run
+on a view of that platform without Pad, because OpenROAD's detailed router
+fails with a routing layer directly above M7, and the finish stage reads
+the routed block back onto the platform. Release 1.2's views, built at
+``83eb2b9``, come from the earlier script, which removed Pad as well. No
+shape lies above M7 in either.
 
 The netlist leaves out fill, decap and tap cells. The platform has one set
 of extraction rules, so the three SPEF files hold the same extraction under

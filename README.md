@@ -32,6 +32,16 @@ run `release12_r2` built it from a clean clone with
 moved to `83eb2b9`, which changes only the hold stage's script, before that
 stage ran (the record says why).
 
+**The flow at the head of `main` has no signed-off layout yet.** From
+commit `f6cb3d7` on, the seven-metal platform keeps the Pad layer, as the
+statement of work's section Scope asks, and synthesis keeps all eleven
+reset-tree flops. Its one clean build, run `release12_r3`
+(`runs/release12_r3.rst`), stopped in the power recovery: after the timing
+ECO, setup at SS was -1.4 ps, on `m_axis_tready` to
+`u_output/spare_count[1]` through two hold cells that the ECO inserted,
+against release 1.2's 10 ps goal. Release 1.2 therefore stays commit
+`83eb2b9`, and every figure below is that release's.
+
 `signoff run signoff/celadon_fmt_1_2.toml` ended with
 `SIGNOFF PASS celadon_fmt_1_2`, and the `--release` run with
 `SIGNOFF PASS celadon_fmt_1_2: 31 passed`, with all 13 fault entries
@@ -96,6 +106,16 @@ an estimate, because the SRAM macros have only a typical view.
 
 ### Open items
 
+- The head's layout (run `release12_r3`, commit `f6cb3d7`) misses release
+  1.2's setup goal. Before the timing ECO, its extracted setup at SS was
+  +18.7 ps and hold -35.9 ps, with the skew at 223.7 ps, because the
+  reset-tree flops that hang directly on the trunk buffer
+  `clkbuf_trunk_1` were 160.7 ps early. The ECO
+  added 144 clock delay buffers and 368 hold cells and routed every signal
+  net again, and setup fell to -1.4 ps on port paths from `m_axis_tready`
+  into the output register. The worst path from the reset tree is now
+  +18.8 ps (`quiet_hold` to `m_axis_tuser[0]`). The item stands in
+  `tb/pending`.
 - Insertion from the clock mux reaches 316.5 ps at SS against 300 ps, at
   the front end's flops, under the deepest tree that has no trim. The tree
   stage, on its M7 wire estimate, read those sinks at 284.0 ps. Three kinds

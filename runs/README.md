@@ -45,3 +45,5 @@ A blank cell was not measured in that run.
 | release12_e | 437d18b, clean clone | stopped by the hold stage's check: FF hold 3.04 ps after nine hold buffers and a full reroute | +11.8 (flow) | 0 | +3.0 (FF, flow) | 0 | 0 router violations | | | [dev_1_2.rst](dev_1_2.rst) |
 | hold_t2 | hold stage of 83eb2b9 on release12_e's recovered database | ten launching registers to RVT; checks pass in both modes | +11.5 (flow) | | +8.0 (FF, flow) | | | | | [dev_1_2.rst](dev_1_2.rst) |
 | release12_r2 | 5bd68da, moved to 83eb2b9 before the hold stage, clean clone | release 1.2: `make signoff` (SIGNOFF PASS celadon_fmt_1_2; every project check passes but release 1.2's insertion bound from the mux), then signoff --release (SIGNOFF PASS, all 13 faults caught) | +11.5 | 0 | +8.0 (FF) | 0 | 0 router markers at write, 152 read back; DRC pass | 49,101 placed | 6,348 | [release12_r2.rst](release12_r2.rst) |
+| release12_r3 | f6cb3d7, clean clone | release 1.2 rebuilt with the Pad layer and 11 reset-tree flops: `make signoff` stopped in power recovery, SS setup -1.4 ps after the timing ECO against the 10 ps goal | -1.4 (after the ECO, flow) | | -0.2 (SS, after the ECO, flow) | 0 | 0 router violations | | | [release12_r3.rst](release12_r3.rst) |
+| eco_goal_t1 | side commit, timing ECO to 13 ps of setup, on release12_r3's routed database | ECO: the same 368 hold cells as release12_r3; stopped while it routed | +18.7 (before the ECO) | | -35.9 (before the ECO) | | | | | [release12_r3.rst](release12_r3.rst) |
