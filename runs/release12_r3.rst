@@ -28,7 +28,24 @@ other ran the ECO on this run's routed database: it inserted the same 368
 hold cells, since the loss shows only after the nets are routed again, and
 it was stopped while it routed. The side commit did not land.
 
-RESULT_RUN
+``make signoff`` stopped in its power recovery stage, after the timing ECO
+had left SS setup below the release's goal, as section Stages shows:
+
+::
+
+  Recover: before, SS setup -1.4 ps, SS hold -0.2 ps
+  Recover: 9811 cells changed, predicted SS setup -1.4 ps, hold -0.2 ps
+  Recover: after, SS setup 3.6 ps, hold 0.4 ps
+  Recover: rejected: SS setup 3.6 ps is below the 10.0 ps goal
+  Recover: flavour moves alone: 8298 kept, 1513 downsizes dropped, no wire changed
+  Recover: after, SS setup -1.4 ps, hold -0.2 ps
+  Error: recover.tcl, 807 Recover: SS setup -1.4 ps is below the 10.0 ps goal, with the flavour moves alone
+  make: *** [flow/pnr/backend.mk:72: build/be/14_recover.odb] Error 1
+
+The build ran from 20:44 to 00:31 (3 h 47 min) and ``make signoff``
+exited with status 2. The ``--release`` run that the same command started
+next had no layout to judge and was stopped after its bench and coverage
+items.
 
 The Pad layer
 -------------
@@ -144,7 +161,9 @@ Timing ECO             extracted before: setup +18.7 ps, hold -35.9 ps, skew
                        223.7 ps; 144 clock delay buffers (10 in front of the
                        sinks of ``clkbuf_trunk_1``, 160.7 ps early), 368 hold
                        cells, 1,333 nets changed and every signal net routed again
-Power recovery         before: SS setup -1.4 ps, SS hold -0.2 ps; RECOVERY
+Power recovery         before: SS setup -1.4 ps, SS hold -0.2 ps; 9,811 cells
+                       changed and 3,856 nets routed again: setup +3.6 ps,
+                       rejected; flavour moves alone: setup -1.4 ps, stopped
 =====================  ============================================================
 
 The reset-tree flops ``quiet_hold``, both branches and leaves 0 and 1 hang
@@ -200,4 +219,20 @@ the worst path from it is ``quiet_hold`` to ``m_axis_tuser[0]`` at
 What failed or went unchecked
 -----------------------------
 
-OPEN
+- The rebuilt layout is not signed off. ``make signoff`` stopped in the
+  power recovery, so no final database, view, project check on the final
+  layout or ``signoff run`` exists for ``f6cb3d7``, and the ``--release``
+  run had nothing to judge. The item stands in ``tb/pending``
+  (``release12_rebuild_setup``), and release 1.2 stays ``83eb2b9``.
+- The tree stage hangs five reset-tree flops directly on a trunk buffer,
+  160.7 ps ahead of the latest sinks, and leaves the balancing to the ECO's
+  delay chain. The ECO's hold cells then cost setup on the port paths into
+  the output register once every net was routed again. Neither was
+  changed in this run.
+- The finish stage's DEF round trip was checked on this run's placed and
+  tree databases, not on a routed one of the full design, and neither
+  ``drt::check_drc`` nor sign-off has yet read a final database that
+  carries the Pad layer.
+- The register-copy check was seen to fail on the netlist of ``3f5d56f``
+  by hand; it has no ``[[fault]]`` entry in
+  ``signoff/celadon_fmt_1_2.toml``.

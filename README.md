@@ -38,8 +38,9 @@ statement of work's section Scope asks, and synthesis keeps all eleven
 reset-tree flops. Its one clean build, run `release12_r3`
 (`runs/release12_r3.rst`), stopped in the power recovery: after the timing
 ECO, setup at SS was -1.4 ps, on `m_axis_tready` to
-`u_output/spare_count[1]` through two hold cells that the ECO inserted,
-against release 1.2's 10 ps goal. Release 1.2 therefore stays commit
+`u_output/spare_count[1]` through two hold cells that the ECO inserted, and
++3.6 ps with the recovery's changes routed, against release 1.2's 10 ps
+goal. Release 1.2 therefore stays commit
 `83eb2b9`, and every figure below is that release's.
 
 `signoff run signoff/celadon_fmt_1_2.toml` ended with
