@@ -128,6 +128,13 @@ command = "tclsh tests/reset/run_reset_xcheck.tcl -work build/reset_check_fault"
 says = "m_axis_tlast is unknown"
 
 [[fault]]
+name = "merged_reset_leaves"
+build = "tclsh tests/faults/merged_reset_leaves.tcl"
+command = "tclsh scripts/check_register_copies.tcl build/synth/celadon_fmt.v"
+says = "has 1 flops of reset_leaf, expected 7"
+needs = ["build/synth/celadon_fmt.v"]
+
+[[fault]]
 name = "early_clock_sink"
 build = "openroad -no_init -exit tests/faults/early_clock_sink.tcl"
 command = "env PLATFORM_DIR=build/platform/asap7_7m SKEW_DB=build/be/final.odb SKEW_CORNER=SS SKEW_SPEF=build/be/final_SS.spef SKEW_MUX_INSERTION_PS=1000 SKEW_PORT_INSERTION_PS=1000 openroad -no_init -exit scripts/check_skew.tcl"

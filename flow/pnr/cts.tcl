@@ -315,7 +315,7 @@ puts "CTS: [llength $unit_gates] unit gates and [llength $leaf_gates] leaf gates
 # gates, in four levels with a BUFx8 at the end, for eleven gates and seven
 # flops. The trunk has two levels instead: a BUFx24 beside the mux, and a
 # BUFx24 at the centre of each third of the core's width, which drives the
-# gates and root flops in that third.
+# gates in that third and a buffer for its root flops.
 $mux setLocation $mux_x [$core yMin]
 $mux setPlacementStatus PLACED
 $select_inverter setLocation [expr {$mux_x - [[$select_inverter getMaster] getWidth]}] [$core yMin]
@@ -339,7 +339,30 @@ dict for {part iterms} $trunk_loads {
     $iterm connect $part_net
   }
   clock_buffer clkbuf_trunk_$part BUFx24_ASAP7_75t_L $trunk_net $part_net {*}[load_centre $part_net]
-  puts "CTS: trunk buffer $part drives [llength $iterms] gates and flops"
+
+  # Give the root flops a tree of their own
+  # The reset tree's flops run on the ungated clock and lie across the die.
+  # On a buffer of their own, which gets a tree, they are clustered and
+  # trimmed like any other flop group. Hung on a trunk buffer among the
+  # gates, five were clocked 160 ps ahead of the latest sinks (run
+  # release12_r3), and their reset paths took 792 hold buffers.
+  set flop_pins {}
+  foreach iterm $iterms {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flop_pins $iterm
+    }
+  }
+  if {[llength $flop_pins] > 0} {
+    set flop_net [odb::dbNet_create $block clknet_trunk_${part}_flops]
+    $flop_net setSigType CLOCK
+    foreach iterm $flop_pins {
+      $iterm disconnect
+      $iterm connect $flop_net
+    }
+    clock_buffer clkbuf_trunk_${part}_flops BUFx12f_ASAP7_75t_L $part_net $flop_net {*}[load_centre $flop_net]
+    lappend tree_nets $flop_net
+  }
+  puts "CTS: trunk buffer $part drives [expr {[llength $iterms] - [llength $flop_pins]}] gates and [llength $flop_pins] flops through a buffer"
 }
 detailed_placement
 
@@ -591,9 +614,15 @@ proc sink_groups {} {
         set driver [[$iterm getInst] getName]
       }
     }
-    dict set groups $driver kind $kind
-    dict lappend groups $driver pins [$inst findITerm $pin_name]
-    dict lappend groups $driver arrivals [clock_arrival [get_pins [$inst getName]/$pin_name]]
+    set pins {}
+    set arrivals {}
+    if {[dict exists $groups $driver]} {
+      set pins [dict get $groups $driver pins]
+      set arrivals [dict get $groups $driver arrivals]
+    }
+    lappend pins [$inst findITerm $pin_name]
+    lappend arrivals [clock_arrival [get_pins [$inst getName]/$pin_name]]
+    dict set groups $driver [dict create kind $kind pins $pins arrivals $arrivals]
   }
   return $groups
 }
