@@ -288,6 +288,9 @@ failed::
 
     FAIL: fmt_reset_tree$celadon_fmt.u_reset_tree has 1 flops of reset_leaf, expected 7
 
+The fault entry ``merged_reset_leaves`` (section Fault tests) plants that
+loss in every full sign-off run.
+
 Fault tests
 -----------
 
@@ -302,9 +305,9 @@ exit non-zero and print the text that the entry names. The scripts in
 ``tests/faults/`` read ``LAYOUT_DIR/final.odb``, where ``LAYOUT_DIR``
 defaults to ``build/be``.
 
-The nine entries on the routed build carry ``release = true`` and run only
+The ten entries on the routed build carry ``release = true`` and run only
 in a release, because the power check alone takes about 6 minutes on each
-copy. The other three run in every full sign-off run, and you can run them
+copy. The other four run in every full sign-off run, and you can run them
 alone with::
 
     signoff run signoff/celadon_fmt_1_2.toml --only faults
@@ -321,6 +324,9 @@ Floorplan      ``bank_macro_turned``        ``u_bank_h0_b0`` turned from MY     
                                             database
 Reset          ``reset_marker_unmasked``    ``m_axis_tlast`` no longer masked   ``m_axis_tlast is unknown``
                                             by ``port_quiet`` in the RTL
+Netlist        ``merged_reset_leaves``      the flops of reset-tree leaves 1    ``has 1 flops of reset_leaf, expected 7``
+                                            to 6 deleted from the synthesized
+                                            netlist
 Skew           ``early_clock_sink``         one merger flop's clock pin moved   ``exceeds 80 ps``
                                             onto ``clk_root``, the clock mux
                                             output

@@ -271,8 +271,8 @@ only while both clocks are stopped.
 The clock mux stands beside the ``clk`` pin on the south edge and drives a
 BUFx24, which feeds a BUFx24 trunk buffer at the centre of each third of the
 core. The trunk drives the unit gates (front end, four lane quarters, tile
-writer, two buffer halves and plane merger) and the few ungated root
-flops. The tile writer's and the plane merger's unit gates are copied for
+writer, two buffer halves and plane merger) and, through a buffer of their
+own and a tree below it, the few ungated root flops. The tile writer's and the plane merger's unit gates are copied for
 each group of their leaf gates. Every gate is an ICGx4, except that these
 two gates and their copies become ICGx8DC where they drive more than three
 loads. Each SRAM has a gate of its own beside its clock pin, enabled by the

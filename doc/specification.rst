@@ -438,9 +438,10 @@ Level               Cells and placement
 Root                the clock mux in the first row above the ``clk`` pin, and a
                     BUFx24 beside it
 Trunk               one BUFx24 for each third of the core's width, at the centre
-                    of the flops below its loads, driving the unit gates, the
-                    input register's leaf gates and the seven ungated root
-                    flops of that third
+                    of the flops below its loads, driving the unit gates and
+                    the input register's leaf gates of that third, and a
+                    BUFx12f for its ungated root flops, below which the tree
+                    builder builds a tree
 Unit gates          ICGx4 at the centre of their flops. The writer's and the
                     merger's unit gates are copied, one copy for each group of
                     leaf gates within 30 um, and each copy with more than three
