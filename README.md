@@ -35,13 +35,22 @@ stage ran (the record says why).
 **The flow at the head of `main` has no signed-off layout yet.** From
 commit `f6cb3d7` on, the seven-metal platform keeps the Pad layer, as the
 statement of work's section Scope asks, and synthesis keeps all eleven
-reset-tree flops. Its one clean build, run `release12_r3`
-(`runs/release12_r3.rst`), stopped in the power recovery: after the timing
-ECO, setup at SS was -1.4 ps, on `m_axis_tready` to
-`u_output/spare_count[1]` through two hold cells that the ECO inserted, and
-+3.6 ps with the recovery's changes routed, against release 1.2's 10 ps
-goal. Release 1.2 therefore stays commit
-`83eb2b9`, and every figure below is that release's.
+reset-tree flops. Two clean builds of it stopped in the power recovery,
+below release 1.2's 10 ps setup goal after the timing ECO:
+
+- Run `release12_r3` (commit `f6cb3d7`, `runs/release12_r3.rst`): five
+  reset-tree flops were clocked 160 ps early, and setup at SS after the
+  ECO was -1.4 ps on `m_axis_tready` to `u_output/spare_count[1]`.
+- Run `release12_r4` (commit `ba3dfa6`, `runs/release12_r4.rst`): the
+  root flops have their own tree branch and the tree's trim counts every
+  sink, so global routing needed 28 hold buffers instead of 792. Setup at
+  SS was +13.5 ps before the ECO and -5.0 ps after it, on
+  `u_writer/phase[0]` to `u_writer/write_data[266]`, whose wires the
+  ECO's full reroute lengthened by 21.1 ps of delay; +15.3 ps at the next
+  endpoint.
+
+Release 1.2 therefore stays commit `83eb2b9`, and every figure below is
+that release's.
 
 `signoff run signoff/celadon_fmt_1_2.toml` ended with
 `SIGNOFF PASS celadon_fmt_1_2`, and the `--release` run with
@@ -107,15 +116,16 @@ an estimate, because the SRAM macros have only a typical view.
 
 ### Open items
 
-- The head's layout (run `release12_r3`, commit `f6cb3d7`) misses release
-  1.2's setup goal. Before the timing ECO, its extracted setup at SS was
-  +18.7 ps and hold -35.9 ps, with the skew at 223.7 ps, because the
-  reset-tree flops that hang directly on the trunk buffer
-  `clkbuf_trunk_1` were 160.7 ps early. The ECO
-  added 144 clock delay buffers and 368 hold cells and routed every signal
-  net again, and setup fell to -1.4 ps on port paths from `m_axis_tready`
-  into the output register. The worst path from the reset tree is now
-  +18.8 ps (`quiet_hold` to `m_axis_tuser[0]`). The item stands in
+- The head's layout (run `release12_r4`, commit `ba3dfa6`) misses release
+  1.2's setup goal. Before the timing ECO its extracted setup at SS was
+  +13.5 ps, hold -17.1 ps and skew 96.3 ps (derated, against the ECO's
+  63 ps). The ECO added 257 clock delay buffers and 30 hold buffers and
+  routed every signal net again, the clock tree's included. The new wires
+  of the tile writer's select buffers and of a hold cell from global
+  routing came out longer and added 21.1 ps to the path into
+  `u_writer/write_data[266]`, whose setup fell to -5.0 ps; the ECO itself
+  had timed its changes with its new nets lacking parasitics (EST-0027).
+  The power recovery then stopped at -0.7 ps. The item stands in
   `tb/pending`.
 - Insertion from the clock mux reaches 316.5 ps at SS against 300 ps, at
   the front end's flops, under the deepest tree that has no trim. The tree

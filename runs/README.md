@@ -47,3 +47,6 @@ A blank cell was not measured in that run.
 | release12_r2 | 5bd68da, moved to 83eb2b9 before the hold stage, clean clone | release 1.2: `make signoff` (SIGNOFF PASS celadon_fmt_1_2; every project check passes but release 1.2's insertion bound from the mux), then signoff --release (SIGNOFF PASS, all 13 faults caught) | +11.5 | 0 | +8.0 (FF) | 0 | 0 router markers at write, 152 read back; DRC pass | 49,101 placed | 6,348 | [release12_r2.rst](release12_r2.rst) |
 | release12_r3 | f6cb3d7, clean clone | release 1.2 rebuilt with the Pad layer and 11 reset-tree flops: `make signoff` stopped in power recovery, SS setup -1.4 ps after the timing ECO against the 10 ps goal | -1.4 (after the ECO, flow) | | -0.2 (SS, after the ECO, flow) | 0 | 0 router violations | | | [release12_r3.rst](release12_r3.rst) |
 | eco_goal_t1 | side commit, timing ECO to 13 ps of setup, on release12_r3's routed database | ECO: the same 368 hold cells as release12_r3; stopped while it routed | +18.7 (before the ECO) | | -35.9 (before the ECO) | | | | | [release12_r3.rst](release12_r3.rst) |
+| tree_root_t1 | ba3dfa6's tree stage (trim fix and root-flop branch), and in a second copy the trim fix alone, on release12_r3's placed database | global route; the first copy went on through detailed route and was stopped in the timing ECO | -7.1 (global route); -4.0 (trim fix alone) | | +8.6; +8.9 (global route) | 0 | | | | [release12_r4.rst](release12_r4.rst) |
+| eco_goal_t2 | side commit 7671635's timing ECO on tree_root_t1's routed database, whose ECO figures before repair equal release12_r4's | ECO: the same 1,423 nets and 30 hold buffers as release12_r4; stopped while it routed | +13.5 (before the ECO) | | -17.1 (before the ECO) | | | | | [release12_r4.rst](release12_r4.rst) |
+| release12_r4 | ba3dfa6, clean clone | release 1.2 rebuilt with the root flops' own tree branch: `make signoff` stopped in power recovery, SS setup -5.0 ps after the timing ECO against the 10 ps goal; `--release` SIGNOFF FAIL with no layout | -5.0 (after the ECO, flow) | | +9.3 (SS, after the ECO, flow) | 0 | 0 router violations | | | [release12_r4.rst](release12_r4.rst) |
