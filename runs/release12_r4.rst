@@ -51,9 +51,9 @@ Trials before the run
 
 Both tree changes, and the second alone, were tried from release12_r3's
 placed database through global routing, at 7 threads each (trials
-``tree_root_t1`` in ``runs/README.md``). The trial with
-both is the committed flow, and the run's tree, tree repair and global
-routing logs give the same figures as that trial's.
+``tree_root_t1`` in ``runs/README.md``). The trial with both ran the
+committed tree script less a comment's wording, and the run's tree, tree
+repair and global routing logs give the same figures as that trial's.
 
 ======================  ===========================  ===========================  ===========================
 Figure                  release12_r3                 trim fix alone               both (this run)
@@ -67,10 +67,10 @@ Global route, after     setup -17.1 ps, hold         setup -4.0 ps, hold        
                         +9.3 ps                      +8.9 ps                      +8.6 ps
 ======================  ===========================  ===========================  ===========================
 
-Figures at global route are on its estimate. A third trial
-(``eco_goal_t2``) ran the timing ECO of side commit ``7671635`` (setup repaired to 13 ps, and hold
-repair kept from taking setup below it) on a copy of this flow's routed
-database. It changed the same 1,423 nets with the same 30 hold buffers as
+Figures at global route are on its estimate. While the run was in its
+timing ECO, a third trial (``eco_goal_t2``) ran the timing ECO of side
+commit ``7671635`` (setup repaired to 13 ps, and hold repair kept from
+taking setup below it) on a copy of the first trial's routed database. It changed the same 1,423 nets with the same 30 hold buffers as
 this run's ECO, and it was stopped while it routed.
 
 Stages
@@ -168,6 +168,31 @@ extraction before the ECO its two leaf groups were 12.0 and 10.2 ps
 early against the ECO's skew goal, as many other groups were, not 160 ps
 as in release12_r3. The ECO gave each one delay buffer.
 
+Trials after the run
+--------------------
+
+Two trials ran a changed timing ECO on a copy of ``tree_root_t1``'s routed
+database, whose ECO figures before repair equal this run's. Both kept the
+wires of every net that the ECO had not changed and routed the 1,423
+changed nets alone, as the hold stage's buffer step does, falling back to
+clearing every signal wire if the router stopped. The changes stand on a
+side commit (``9af9b98``), not on ``main``.
+
+- ``eco_incr_t1``: the router stopped in pin access, on a pin of a net
+  that the ECO had not changed::
+
+    [ERROR DRT-1231] Pin u_merger/luma\[149\]$_DFFE_PP_/SE does not have access point
+    ECO: the router stopped: DRT-1231
+    ECO: 47218 signal wires cleared
+
+  It then routed every signal net, as this run did, and was stopped.
+- ``eco_incr_t2``: the same, and on DRT-1231 it read the stage's log for
+  the pins named and cleared their nets' wires before routing again, up
+  to five rounds. It stopped on the same pin, cleared no net (no round
+  was printed), and fell back to every signal net. Whether the log had
+  not yet been written when the stage read it, or its pattern missed the
+  line, was not found out. It was stopped.
+
 What failed or went unchecked
 -----------------------------
 
@@ -180,7 +205,9 @@ What failed or went unchecked
 - The timing ECO routes every signal net again, the clock tree's
   included, and nothing in it measures what that costs; it also repairs
   on parasitics that leave out the nets it creates (EST-0027 above).
-  Neither was changed in this run, and no fix was tried.
+  Neither was changed in this run. Routing only the changed nets was
+  tried twice after it and stopped on DRT-1231 both times (section Trials
+  after the run).
 - The worst setup path from the reset tree after the ECO was not read.
 - The finish stage's DEF round trip on a routed database of the full
   design, ``drt::check_drc`` and sign-off on a final database that carries

@@ -125,8 +125,9 @@ an estimate, because the SRAM macros have only a typical view.
   routing came out longer and added 21.1 ps to the path into
   `u_writer/write_data[266]`, whose setup fell to -5.0 ps; the ECO itself
   had timed its changes with its new nets lacking parasitics (EST-0027).
-  The power recovery then stopped at -0.7 ps. The item stands in
-  `tb/pending`.
+  The power recovery then stopped at -0.7 ps. Two trials of an ECO that
+  routes only its changed nets stopped on DRT-1231 at a pin that it had
+  not changed. The item stands in `tb/pending`.
 - Insertion from the clock mux reaches 316.5 ps at SS against 300 ps, at
   the front end's flops, under the deepest tree that has no trim. The tree
   stage, on its M7 wire estimate, read those sinks at 284.0 ps. Three kinds

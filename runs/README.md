@@ -50,3 +50,5 @@ A blank cell was not measured in that run.
 | tree_root_t1 | ba3dfa6's tree stage (trim fix and root-flop branch), and in a second copy the trim fix alone, on release12_r3's placed database | global route; the first copy went on through detailed route and was stopped in the timing ECO | -7.1 (global route); -4.0 (trim fix alone) | | +8.6; +8.9 (global route) | 0 | | | | [release12_r4.rst](release12_r4.rst) |
 | eco_goal_t2 | side commit 7671635's timing ECO on tree_root_t1's routed database, whose ECO figures before repair equal release12_r4's | ECO: the same 1,423 nets and 30 hold buffers as release12_r4; stopped while it routed | +13.5 (before the ECO) | | -17.1 (before the ECO) | | | | | [release12_r4.rst](release12_r4.rst) |
 | release12_r4 | ba3dfa6, clean clone | release 1.2 rebuilt with the root flops' own tree branch: `make signoff` stopped in power recovery, SS setup -5.0 ps after the timing ECO against the 10 ps goal; `--release` SIGNOFF FAIL with no layout | -5.0 (after the ECO, flow) | | +9.3 (SS, after the ECO, flow) | 0 | 0 router violations | | | [release12_r4.rst](release12_r4.rst) |
+| eco_incr_t1 | an uncommitted first form of side commit 9af9b98: timing ECO routing only its 1,423 changed nets, on tree_root_t1's routed database | ECO: DRT-1231 at u_merger/luma[149]/SE in pin access, fell back to every signal net; stopped | +13.5 (before the ECO) | | -17.1 (before the ECO) | | | | | [release12_r4.rst](release12_r4.rst) |
+| eco_incr_t2 | side commit 9af9b98, as eco_incr_t1 and clearing the nets of the pins that DRT-1231 names | ECO: the same DRT-1231, no net cleared, fell back to every signal net; stopped | +13.5 (before the ECO) | | -17.1 (before the ECO) | | | | | [release12_r4.rst](release12_r4.rst) |
