@@ -181,11 +181,14 @@ idle power.
      - minor
      - The stage repairs on the extracted layout, balances clock groups
        that the extraction shows early, and keeps the wires when only cell
-       flavours change. Routing only the changed nets stopped on DRT-1231
-       in trials on full_r1's routed database (run eco_r1), so it clears
-       every signal wire and routes on the kept guides.
-     - Run eco_r1, and the ECO stage of runs full_r7 (a repair and a clock
-       balance) and full_r10.
+       flavours change. It routes only the changed nets, each attempt in
+       an OpenROAD session of its own. Where the router stops on a pin
+       without an access point (DRT-1231), as it did in trials on full_r1's
+       routed database (run eco_r1), the next attempt also clears that
+       pin's net.
+     - Run eco_r1, the ECO stage of runs full_r7 (a repair and a clock
+       balance) and full_r10, and trial eco_incr_t3 (routed in the second
+       attempt).
    * - 18
      - A load shape command accepted at ``E0`` is written at ``E0 + 1``, and
        one waiting behind block 0 for a free buffer half can be lost or

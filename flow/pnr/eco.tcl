@@ -201,26 +201,15 @@ if {[file exists $reports/congestion_eco.rpt] && [file size $reports/congestion_
 }
 fill_rows
 
-# Route every signal net again in detail, on the kept guides
-# Routed around the old wires, the router stopped on a pin without an
-# access point (DRT-1231) on a net that the repair had not touched, in
-# two trials on run full_r1's database (run eco_r1). With every signal
-# wire cleared it routes as the detail route stage does.
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Route the changed nets in detail, keeping every other wire
+# Every other net keeps the extraction that the ECO timed. On release
+# 1.2's rebuilt layout (run release12_r4), routing every signal net again
+# lengthened unchanged nets and took SS setup from +13.5 to -5.0 ps.
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr cleared
   }
 }
-puts "ECO: $cleared signal wires cleared"
-detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-if {![design_is_routed]} {
-  error "ECO: nets are left unrouted"
-}
-set antenna_violations [check_antennas -report_file $reports/antenna_eco.rpt]
-if {$antenna_violations > 0} {
-  error "ECO: $antenna_violations antenna violations"
-}
-
-write_db $results/13_eco.odb
+puts "ECO: [dict size $changed_nets] changed nets to route"
+source [file join [file dirname [info script]] route_changed.tcl]
+route_cleared_nets ECO $results/eco_unrouted.odb $results/13_eco.odb

@@ -1,8 +1,8 @@
 # Hold repair at FF on the routed database
 #
 # The timing ECO repairs hold with SS and FF in one session, where the FF
-# view of the RVT XOR and XNOR cells loses arcs, and the power recovery
-# reroutes every signal net. In run release12_r1 sign-off then read
+# view of the RVT XOR and XNOR cells loses arcs, and the power recovery's
+# routing moves wires. In run release12_r1 sign-off then read
 # 2.648 ps of hold at FF against the 4.4 ps goal, on SRAM write-data paths
 # (u_writer/write_data[487] to wd_in[103] of u_buffer/u_bank_h0_b3) whose
 # setup at SS had 430 ps to spare. This stage times FF alone, as sign-off
@@ -10,7 +10,7 @@
 #   1. cells on a short path, and then its launching register, go from LVT
 #      or SLVT to RVT, which keeps every shape and wire;
 #   2. if hold is still below the floor, hold buffers go in, and their nets
-#      are routed again (every signal net if that fails). This is the last
+#      are routed again (route_changed.tcl). This is the last
 #      resort: in run release12_e nine hold buffers read 8.00 ps in this
 #      session, and the check after routing read 3.04 ps on a path that no
 #      buffer had touched.
@@ -264,51 +264,8 @@ if {$step eq "repair"} {
       }
     }
     note "[dict size $changed_nets] nets to route again"
-    proc route_clean {} {
-      file delete $::reports/hold_route_drc.rpt
-      if {[catch {detailed_route -output_drc $::reports/hold_route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
-        note "the router stopped: $message"
-        return 0
-      }
-      if {![design_is_routed]} {
-        note "nets are left unrouted"
-        return 0
-      }
-      if {[file exists $::reports/hold_route_drc.rpt]} {
-        set drc [open $::reports/hold_route_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-        close $drc
-        if {$violations > 0} {
-          note "$violations routing violations"
-          return 0
-        }
-      }
-      return 1
-    }
-
-    # Route every signal net again if that fails
-    # The timing ECO's router once stopped on a pin without an access point
-    # (DRT-1231) on a net that no change touched, when it routed around
-    # the old wires.
-    if {![route_clean]} {
-      set cleared 0
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-      note "$cleared signal wires cleared, routing every signal net again"
-      if {![route_clean]} {
-        error "Hold: routing failed, see $reports/hold_route_drc.rpt"
-      }
-    }
-    set antenna_violations [check_antennas -report_file $reports/antenna_hold.rpt]
-    if {$antenna_violations > 0} {
-      error "Hold: $antenna_violations antenna violations"
-    }
-    write_db $results/hold_repaired.odb
-    extract_to $results/hold_after.spef
+    source [file join [file dirname [info script]] route_changed.tcl]
+    route_cleared_nets Hold $results/hold_unrouted.odb $results/hold_repaired.odb $results/hold_after.spef
   } else {
     write_db $results/hold_repaired.odb
     file copy -force $results/hold_before.spef $results/hold_after.spef

@@ -647,9 +647,10 @@ if {$step eq "hold"} {
 }
 
 # Keep only the flavour moves when the rerouted result fails a check
-# Routing every signal net again moves wires that no change touched. On a
-# copy of release 1.2's development build it took SS hold from 7.65 to
-# 3.95 ps on an input port path. A failed check therefore rebuilds the
+# Routing moves wires that no change touched, since the router also moves
+# the neighbours of the nets it routes. When this stage routed every signal
+# net again, on a copy of release 1.2's development build, SS hold fell
+# from 7.65 to 3.95 ps on an input port path. A failed check rebuilds the
 # database from 13_eco.odb with the moves between Vt flavours alone, which
 # keep every shape and wire, and checks SS and FF on it again.
 proc reject {message} {

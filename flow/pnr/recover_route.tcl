@@ -42,8 +42,8 @@ foreach line $lines {
 puts "Recover: [llength $lines] cells changed, [llength $reshaped] with new pin shapes"
 
 # List the nets on new pin shapes
-# A swap between flavours keeps the layout. Every signal wire is cleared
-# below in any case.
+# A swap between flavours keeps the layout, so only these nets are
+# routed again.
 set cleared [dict create]
 foreach inst $reshaped {
   foreach iterm [$inst getITerms] {
@@ -67,47 +67,9 @@ if {[file exists $reports/congestion_recover.rpt] && [file size $reports/congest
   error "Recover: global routing left overflow, see $reports/congestion_recover.rpt"
 }
 
-# Route every signal net again in detail, on the kept guides
-# Routed around the kept wires, the router stopped on a pin without an
-# access point (DRT-1231, on the SE pin of a lane flop that no change
-# touched) six minutes in, on release 1.2's development build. With every
-# signal wire cleared it routes as the detail route stage does, and the
-# clock tree's rules stay on its nets.
-set cleared_all 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared_all
-  }
-}
-puts "Recover: $cleared_all signal wires cleared"
-file delete $reports/recover_route_drc.rpt
-detailed_route \
-  -output_drc $reports/recover_route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
-
-# Check the routing
-if {![design_is_routed]} {
-  error "Recover: nets are left unrouted"
-}
-if {![file exists $reports/recover_route_drc.rpt]} {
-  error "Recover: the router wrote no DRC report"
-}
-set stream [open $reports/recover_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-if {$violations > 0} {
-  error "Recover: $violations routing violations, see $reports/recover_route_drc.rpt"
-}
-set antenna_violations [check_antennas -report_file $reports/antenna_recover.rpt]
-if {$antenna_violations > 0} {
-  error "Recover: $antenna_violations antenna violations"
-}
-
 # Fill the gaps that the smaller cells left
-# Only the plain fillers go in, since they carry no shape but the rails
-# and cannot meet the finished wires.
+# Only the plain fillers go in, since they carry no shape but the rails.
+# They go in ahead of the routing, as in the detail route stage.
 set fill_masters {}
 foreach flavour {L R SL} {
   foreach kind {FILLERxp5 FILLER} {
@@ -118,12 +80,10 @@ filler_placement -prefix RECOVER_FILLER_ $fill_masters
 global_connect
 check_placement -verbose
 
-write_db $results/recover_routed.odb
-
-# Extract the new wires for the checks
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/recover_after.spef
+# Route the cleared nets in detail, keeping every other wire
+# Every other net keeps the extraction that the recovery timed. On release
+# 1.2's rebuilt layout (run release12_r4), routing every signal net again
+# cost up to 26.7 ps of setup against the prediction. The routed result is
+# written to recover_routed.odb and extracted to recover_after.spef.
+source [file join [file dirname [info script]] route_changed.tcl]
+route_cleared_nets Recover $results/recover_unrouted.odb $results/recover_routed.odb $results/recover_after.spef
