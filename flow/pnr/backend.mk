@@ -61,7 +61,7 @@ RECOVER_ENV = $(BE_ENV) MODE_SDC=$(abspath $(FUNC_SDC))
 run_recover = env $(RECOVER_ENV) RECOVER_STEP=$(1) CORNER=$(2) openroad -no_init -exit -threads $(THREADS) \
   -log $(BE)/recover_$(1)$(2).log flow/pnr/recover.tcl
 recover: $(BE)/14_recover.odb
-$(BE)/recover.hash: $(BE)/13_eco.odb flow/pnr/recover.tcl flow/pnr/recover_route.tcl flow/pnr/route_changed.tcl flow/pnr/route_nets.tcl flow/pnr/corner_session.tcl flow/pnr/backend_settings.tcl $(FUNC_SDC) $(PNR_COMMON) FORCE
+$(BE)/recover.hash: $(BE)/13_eco.odb flow/pnr/recover.tcl flow/pnr/recover_route.tcl flow/pnr/scan_enable_wires.tcl flow/pnr/route_changed.tcl flow/pnr/route_nets.tcl flow/pnr/corner_session.tcl flow/pnr/backend_settings.tcl $(FUNC_SDC) $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/14_recover.odb: $(BE)/recover.hash
 	rm -f $@ $(BE)/recover_routed.odb
@@ -82,7 +82,7 @@ SHIFT_SDC = flow/constraints/shift.sdc
 run_hold = env $(BE_ENV) HOLD_STEP=$(1) CORNER=$(2) MODE_SDC=$(abspath $(3)) openroad -no_init -exit -threads $(THREADS) \
   -log $(BE)/hold_$(1)$(2)$(notdir $(basename $(3))).log flow/pnr/hold.tcl
 hold: $(BE)/15_hold.odb
-$(BE)/hold.hash: $(BE)/14_recover.odb flow/pnr/hold.tcl flow/pnr/route_changed.tcl flow/pnr/route_nets.tcl flow/pnr/corner_session.tcl flow/pnr/backend_settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_COMMON) FORCE
+$(BE)/hold.hash: $(BE)/14_recover.odb flow/pnr/hold.tcl flow/pnr/scan_enable_wires.tcl flow/pnr/route_changed.tcl flow/pnr/route_nets.tcl flow/pnr/corner_session.tcl flow/pnr/backend_settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_COMMON) FORCE
 	$(call stamp)
 $(BE)/15_hold.odb: $(BE)/hold.hash
 	rm -f $@ $(BE)/hold_repaired.odb $(BE)/reports/hold_check.tsv

@@ -264,6 +264,8 @@ if {$step eq "repair"} {
       }
     }
     note "[dict size $changed_nets] nets to route again"
+    source [file join [file dirname [info script]] scan_enable_wires.tcl]
+    note "[clear_scan_enable_wires $block] scan-enable nets to route again"
     source [file join [file dirname [info script]] route_changed.tcl]
     route_cleared_nets Hold $results/hold_unrouted.odb $results/hold_repaired.odb $results/hold_after.spef
   } else {

@@ -85,5 +85,7 @@ check_placement -verbose
 # 1.2's rebuilt layout (run release12_r4), routing every signal net again
 # cost up to 26.7 ps of setup against the prediction. The routed result is
 # written to recover_routed.odb and extracted to recover_after.spef.
+source [file join [file dirname [info script]] scan_enable_wires.tcl]
+puts "Recover: [clear_scan_enable_wires $block] scan-enable nets to route again"
 source [file join [file dirname [info script]] route_changed.tcl]
 route_cleared_nets Recover $results/recover_unrouted.odb $results/recover_routed.odb $results/recover_after.spef
