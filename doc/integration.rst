@@ -574,17 +574,17 @@ Open items
   into the pin, most at ``m_axis_tready`` (section Limits of the timing
   models). Only OpenSTA was shown to keep an output's early and late
   clock-to-output arcs apart.
-- Release 1.2 holds +8.0 ps of hold at FF in sign-off (run
-  release12_r2), against its goal of +4.4 ps, on paths between lane
-  registers and from the writer's data registers into the fourth bank pair
-  of the tile-row buffer. Keep any difference between the block alone and
-  your flat timing below that slack.
-- Release 1.2's clock reaches its sinks up to 316.5 ps after the clock mux
-  at SS, over the 300 ps budget, and up to 346.0 ps after the ``clk`` pin,
-  within the 380 ps that your tree must balance against (run
-  release12_r2).
-- The slew at the block's own flop clock pins is 57.7 ps at TT, 2.3 ps
-  within its 60 ps limit, at a leaf cluster of the front end (run
-  release12_r2).
+- Release 1.2 holds +7.6 ps of hold at FF in sign-off (run
+  release12_r5), against its goal of +4.4 ps. Keep any difference between
+  the block alone and your flat timing below that slack.
+- Release 1.2's clock reaches its sinks up to 339.3 ps after the clock mux
+  at SS, at the clock pin of SRAM ``u_buffer/u_bank_h0_b0``, over the
+  300 ps goal that stays open in ``tb/pending``. It reaches them up to
+  368.8 ps after the ``clk`` pin, within the 380 ps that your tree must
+  balance against (run release12_r5).
+- The slew at the block's own flop clock pins is 58.86 ps at TT, 1.14 ps
+  within its 60 ps limit, at the lane register
+  ``u_lanes/g_quarter[2].u_quarter/g_lane[7].u_lane/base[3]`` (run
+  release12_r5).
 - No characterized SRAM view exists, so every figure in the previous section
   stays an estimate.
